@@ -391,5 +391,6 @@ Requests that meet
        affected.
    * - Core reset with APB access pending
      - The core answers the access after its reset, with the reset values.
+       A pending write is applied after the reset, to the reset registers.
    * - APB reset with an access pending
      - The access is abandoned, above.

@@ -45,8 +45,9 @@ Fence allocation
      - Registered. While high, the intake allocates no epoch.
    * - ``retire_valid``, ``retire_tag``
      - retirer, to intake, scoreboard, registers
-     - One-cycle pulse: a completion was transferred. Its slot is free from
-       the next cycle.
+     - One-cycle pulse in the cycle after a completion was transferred, so
+       that ``cpl_ready`` drives only the completion register. The slot is
+       free from the next cycle.
 
 Consumers of ``fence_valid`` never refuse it. The intake allocates no epoch
 while ``EPOCHS`` are in flight, while ``cfg_hold`` is high, or before
@@ -247,5 +248,5 @@ Macros and wrappers
 All macros are clocked by ``clk_core``. Reads give the word in the cycle after
 the address is taken, and a read of the word written at the same edge returns
 the old word. The single-port memories write when ``ce`` and ``we`` are high
-and read when ``ce`` is high and ``we`` low, and their output holds while
-``ce`` is low. The register files' write mask bits are active high.
+and read when ``ce`` is high and ``we`` low. A write cycle also drives the
+old word on the output, and the output holds while ``ce`` is low. The register files' write mask bits are active high.
