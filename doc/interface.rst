@@ -200,9 +200,10 @@ invalidation.
      - message number within the epoch, modulo 32, from 0
 
 The coalescer reads an epoch's ranges in command order and keeps one open
-range. A range that overlaps or abuts the open range is merged into it, when
-the merged range spans at most 2^24 pages. Otherwise the open range is sent
-and the new range becomes the open range. Ranges are compared with the open
+range. A range that overlaps or abuts the open range is merged into it.
+Otherwise the open range is sent and the new range becomes the open range.
+An epoch has at most 128 ranges of at most 2^16 pages, so a merged range
+spans at most 2^23 pages and always fits the message's count field. Ranges are compared with the open
 range only. An epoch without ranges sends one marker message.
 
 Every message is sent to every enabled client, in the same order at every

@@ -50,8 +50,9 @@ package ptu_pkg;
   localparam int MSG_TAG_LSB = 65;
   localparam int MSG_EOE_BIT = 72;
   localparam int MSG_ALL_BIT = 73;
-  localparam int MSG_SEQ_LSB = 74;
-  localparam int MSG_SEQ_W = 6;
+  localparam int MSG_MARKER_BIT = 74;
+  localparam int MSG_SEQ_LSB = 75;
+  localparam int MSG_SEQ_W = 5;
 
   // completion word
   localparam int CPL_FENCE_LSB = 0;
