@@ -129,7 +129,7 @@ batch's completion carries the command-error status bit, and
 the bank clear that follows a core reset (at most 80 cycles after the
 release), while ``CTRL.ENABLE`` is 0, and when the beat cannot be taken: both
 batch-buffer halves are full (PTE), the range list holds 128 entries
-(range), or ``EPOCHS`` epochs (64) are in flight (fence). ``cmd_ready`` is
+(range), or 32 epochs are in flight (fence). ``cmd_ready`` is
 registered, so a beat offered while it is low is not taken. Beats are taken
 in order, and the kinds never overtake one another.
 

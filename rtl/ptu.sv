@@ -3,7 +3,7 @@
 module ptu
   import ptu_pkg::*;
 #(
-  parameter int EPOCHS = 64
+  parameter int EPOCHS = 32
 ) (
   // clocks, resets and scan
   input  logic          clk_core,

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. DR-1 to DR-11 come from the first review
+of the plan, and DR-12 to DR-15 from a second reading of the plan and the
+requirements. Nothing was run for either review. Each finding below is a
+case that fails on the plan as first written. The last column names the
+testbench run (``+test=NAME``) or flow run that shows the fix, and its
+outcome on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, outcome
+   * - DR-1
+     - Batches of 257 PTEs. A fence hands over a half with one entry while
+       the other half still drains, so the intake stalls and the writer
+       idles, and 257 writes take 513 cycles.
+     - high
+     - A half is handed over only when full, or when the writer holds none.
+       A half can hold several batches, and each fence records its position
+       as a PTE count.
+     - ``batches``: sizes 1, 255, 256, 257 and 300; see the README
+   * - DR-2
+     - Range-only batches with a single-port range list need a write and a
+       read per range, so broadcasts top out at 0.5 per cycle.
+     - high
+     - The range list is the 1R1W register file ``fakeregfile_128x64``.
+     - ``ranges`` and the range phase of ``workload``
+   * - DR-3
+     - ``cpl_ready`` (or an AXI ready) high in two cycles in a row. A
+       registered ready reaches the output register a cycle late, so a held
+       transfer is sent twice, and a doubled B response makes the next
+       epoch's writes look done.
+     - medium
+     - The ready inputs of sending links drive their output register's load
+       enable directly.
+     - ``ready``
+   * - DR-4
+     - A mask disables all three clients of one bank, whose done bit then
+       never sets, so every fence hangs. A client re-enabled with fresh
+       credits doubles its count.
+     - high
+     - At epoch open the epoch table sets the done bit of every bank whose
+       clients are all disabled. A disabled client's credits and window are
+       held at zero.
+     - ``mask``
+   * - DR-5
+     - A mask write checks an idle status that is 9 to 18 core cycles old in
+       the APB domain and lands in the middle of a new epoch, so a newly
+       enabled client misses messages and its bank never completes.
+     - high
+     - The core makes the check and the update, holding off fence allocation
+       while it does. A refused write ends with ``apb_pslverr``.
+     - ``config``
+   * - DR-6
+     - A core reset alone with AW taken and W pending. The slave pairs a new
+       W with the old AW, old B responses hit a cleared counter, and clients
+       acknowledge into a cleared window. A synchronously reset output can
+       still complete a transfer in the cycle the reset asserts.
+     - high
+     - ``rst_core_n`` also resets the link partners, clients start four
+       cycles after the release, and each domain's handshake outputs are
+       forced low by its asynchronously asserted reset.
+     - ``reset_core``, ``reset_apb``
+   * - DR-7
+     - The kit's models of ``fakeram_256x128`` and ``fakeram7_64x21`` OR a
+       write into the old word, and the register files' models have the
+       wrong ports, so a refilled half or reused fence slot returns ORed
+       data while short tests pass.
+     - medium
+     - The project models each macro type from its LEF pins, with plain
+       writes and a stated read-during-write result.
+     - ``reuse``: every half refilled and more than 128 fences
+   * - DR-8
+     - ``EPOCHS`` above 64 needs 128-deep banks and a second fence memory,
+       which makes 13 macros and a middle stack taller than the core.
+     - medium
+     - The 12 macros cap ``EPOCHS`` at 64. The first synthesis counts cells
+       at 64 and the planned size is corrected if it is below 50,000.
+     - first synthesis, recorded in runs/
+   * - DR-9
+     - West pins in front of batch buffer A cannot cross it on M5 or M7,
+       which are vertical, and the stock M4 pin layer lies on its blockage.
+     - medium
+     - Pins inside A's span are on M6, the rest on M4.
+     - floorplan check in CI
+   * - DR-10
+     - About 870 SRAM inputs need hold repair, and a delay cell driving a
+       5 fF SRAM pin at SS gives 99 to 122 ps of slew, so the ECO's 90 ps
+       limit would spend much of its 4% allowance.
+     - medium
+     - Hold chains end in a BUFx2 or larger at each SRAM pin, and the base
+       repair aims at 90 ps.
+     - clock tree and hold repair, not yet built
+   * - DR-11
+     - Floorplan figures in the plan were wrong: the broadcast register far
+       from the centre of the client span, bands overlapping the batch
+       buffers, bank pins said to face north and south, and a south bus
+       indexed past bit 959.
+     - low
+     - Register near x = 105, 23 um bands, banks in R0 and MY pairs, lanes
+       indexed by client number modulo 12.
+     - floorplan check in CI and the placed picture
+   * - DR-12
+     - Every client disabled, as while the first page tables are built. All
+       eight done bits set when the epoch opens, so the completion leaves
+       while PTEs are still unwritten, and acknowledgments of a later
+       enable land on a free or reused slot.
+     - high
+     - An epoch completes only when it is also closed, and the broadcaster
+       takes and closes every message even when it skips every client.
+     - ``mask``: mask 0 with 200 PTEs and a fence
+   * - DR-13
+     - A client disabled, reset and enabled again grants its credits while
+       still disabled. Holding the count at zero loses them and stalls every
+       broadcast, while clearing it once at the disable keeps credits
+       returned after that and overcounts its buffers.
+     - high
+     - A disabled client's count is held at zero and its credits are
+       ignored. Software enables a client while it is held in reset and
+       then releases it, and the mask resets to all enabled.
+     - ``mask``
+   * - DR-14
+     - With a copy of the mask in each domain, a core reset alone restores
+       the core copy while the APB register still shows the client disabled,
+       and an APB reset alone shows it enabled while the core still skips
+       it.
+     - high
+     - The mask and the engine enable exist only in the core domain, reset
+       by the core reset alone, which also disables the engine. APB reads
+       return the core copy.
+     - ``reset_core``, ``reset_apb``
+   * - DR-15
+     - The command link carries one beat per cycle and each range gives at
+       most one message, so one steady mix of PTEs and ranges reaches about
+       0.5 of each throughput target.
+     - medium
+     - The workload has two phases, PTEs with rare fences and then
+       non-merging ranges with about 110 per fence, each figure measured
+       over its own phase.
+     - ``workload``
+
+One point was raised and needs no fix. The single-port fence memory takes a
+write and a read for each fence, so a stream of fences with no ranges is
+limited to one fence every two cycles. No requirement sets a fence rate, and
+a fence with ranges already takes two command beats.
