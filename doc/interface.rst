@@ -203,7 +203,10 @@ The coalescer reads an epoch's ranges in command order and keeps one open
 range. A range that overlaps or abuts the open range is merged into it.
 Otherwise the open range is sent and the new range becomes the open range.
 An epoch has at most 128 ranges of at most 2^16 pages, so a merged range
-spans at most 2^23 pages and always fits the message's count field. Ranges are compared with the open
+spans at most 2^23 pages and always fits the message's count field. A
+range that runs past page 2^41 - 1 is not wrapped: it merges and is sent as
+if the page numbers went on, so the message carries its first page and
+count unchanged. Ranges are compared with the open
 range only. An epoch without ranges sends one marker message.
 
 Every message is sent to every enabled client, in the same order at every
