@@ -26,7 +26,7 @@ outcome on the current design.
      - A half is handed over only when full, or when the writer holds none.
        A half can hold several batches, and each fence records its position
        as a PTE count.
-     - ``batches``: sizes 1, 255, 256, 257 and 300; see the README
+     - ``batch_sizes``: sizes 1, 255, 256, 257 and 300; see the README
    * - DR-2
      - Range-only batches with a single-port range list need a write and a
        read per range, so broadcasts top out at 0.5 per cycle.
@@ -41,7 +41,7 @@ outcome on the current design.
      - medium
      - The ready inputs of sending links drive their output register's load
        enable directly.
-     - ``ready``
+     - ``readies``
    * - DR-4
      - A mask disables all three clients of one bank, whose done bit then
        never sets, so every fence hangs. A client re-enabled with fresh
@@ -68,7 +68,7 @@ outcome on the current design.
      - ``rst_core_n`` also resets the link partners, clients start four
        cycles after the release, and each domain's handshake outputs are
        forced low by its asynchronously asserted reset.
-     - ``reset_core``, ``reset_apb``
+     - ``core_reset``, ``apb_reset``
    * - DR-7
      - The kit's models of ``fakeram_256x128`` and ``fakeram7_64x21`` OR a
        write into the old word, and the register files' models have the
@@ -136,7 +136,7 @@ outcome on the current design.
      - The mask and the engine enable exist only in the core domain, reset
        by the core reset alone, which also disables the engine. APB reads
        return the core copy.
-     - ``reset_core``, ``reset_apb``
+     - ``core_reset``, ``apb_reset``
    * - DR-15
      - The command link carries one beat per cycle and each range gives at
        most one message, so one steady mix of PTEs and ranges reaches about

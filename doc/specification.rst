@@ -301,14 +301,16 @@ at 64. An epoch's slot is its tag modulo ``EPOCHS``, so ``EPOCHS`` is 32 or 64.
 
 The first synthesis counted cells at ``EPOCHS`` = 64, with the rule that
 above 50,000 cells ``EPOCHS`` is lowered toward 32 to come nearest to that
-size, and below it ``EPOCHS`` stays at 64. The count was 94,794 cells
-(82,834 without buffers and ties, 17,616 flip-flops), and 78,677 at 32
-(69,777 without buffers and ties, 16,053 flip-flops), so ``EPOCHS`` is 32.
-The block is about 1.6 times the planned 50,000 cells. Most of the excess
-is state that the plan fixes independently of ``EPOCHS``: 24 port queues
-of two 80-bit entries and an output register, 24 acknowledgment queues of
-16 runs, and the AXI output registers with their skid buffers. The run
-records in runs/ give the breakdown.
+size, and below it ``EPOCHS`` stays at 64. The count was 94,819 cells
+(82,923 without buffers and ties, 17,614 flip-flops), and 78,718 at 32
+(69,813 without buffers and ties, 16,051 flip-flops), so ``EPOCHS`` is 32.
+The block is about 1.6 times the planned 50,000 cells, within the
+specification's ceiling of 100,000. Only the per-epoch state scales with
+``EPOCHS``. The 24 acknowledgment queues, the 24 port queues and the eight
+bank pipelines, whose sizes the plan fixes, hold about 54,000 cells at
+either value, so no value of ``EPOCHS`` comes near 50,000 and no logic was
+added or removed to reach a size. The record of that synthesis (runs/,
+Synthesis 001) gives the breakdown by unit.
 
 Floorplan
 ---------

@@ -171,6 +171,12 @@ module ptu
   assign tlbs_inv_valid = tlbs_inv_valid_q & {12{rst_core_sync_n}};
   assign apb_pready     = apb_pready_q & rst_apb_sync_n;
 
+  // The gate releases while the flops behind it still hold their reset value,
+  // so its release edge never reaches a port. The SDC drops that path.
+  handshake_low_at_release : assert property (@(posedge clk_core)
+    $rose(rst_core_sync_n) |-> !(cmd_ready_q || cpl_valid_q || axi_awvalid_q || axi_wvalid_q || axi_bready_q
+                                 || (|tlbn_inv_valid_q) || (|tlbs_inv_valid_q)));
+
   // batch intake
   ptu_intake #(.EPOCHS(EPOCHS)) u_intake (
     .clk              (clk_core),

@@ -1,0 +1,61 @@
+# PTU base revision
+
+include = "signoff/ptu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ptu.v"
+odb = "build/pnr/6_final.odb"
+gds = "build/pnr/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ptu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptu_shift.sdc"]
+
+# macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# Scan chains are stitched in the layout, so the RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Scan ports carry no data while scan_en is low. In functional mode they keep
+# the 40% share of the period that they have in shift mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register is 24 bits, so APB write data above bit 23 is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "every write is a full-width 32-byte beat at an aligned address, and the strobes select the PTE's lane"
