@@ -128,10 +128,13 @@ batch's completion carries the command-error status bit, and
 ``cmd_ready`` is low while either reset is asserted on the core side, during
 the bank clear that follows a core reset (at most 80 cycles after the
 release), while ``CTRL.ENABLE`` is 0, and when the beat cannot be taken: both
-batch-buffer halves are full (PTE), the range list holds 128 entries
-(range), or 32 epochs are in flight (fence). ``cmd_ready`` is
-registered, so a beat offered while it is low is not taken. Beats are taken
-in order, and the kinds never overtake one another.
+batch-buffer halves are full (PTE), the range list holds 128 words of
+earlier batches (range), or 32 epochs are in flight (fence). ``cmd_ready`` is
+registered, so a beat offered while it is low is not taken, and the intake
+holds up to three beats that arrived before ``cmd_ready`` fell. A fence can
+therefore be taken while 32 epochs are in flight and wait in the intake for a
+free slot. Beats are taken in order, and the kinds never overtake one
+another. A batch's 129th range is taken, as the overflow below describes.
 
 Range list overflow
 ~~~~~~~~~~~~~~~~~~~
@@ -165,7 +168,8 @@ the order the PTEs were accepted.
      - 0; not ports
 
 The engine keeps at most 64 writes without a B response. ``axi_awvalid`` and
-``axi_wvalid`` are independent, and the slave may take either first. The
+``axi_wvalid`` are independent, and the slave may take either first. As AXI4
+requires, a valid stays high with its payload unchanged until it is taken. The
 slave must return B responses in write order (one ID). A response with
 ``axi_bresp`` other than OKAY is a write error: the epoch whose PTE it
 answers completes with the write-error status bit, ``ERR_STATUS.WRITE`` is
@@ -231,6 +235,9 @@ Client protocol
      - A one-cycle pulse acknowledges one message, carrying the message's
        epoch tag. Acknowledgments follow the order in which the messages
        arrived. At most one acknowledgment per cycle per client.
+
+Every cycle in which ``inv_credit`` or ``ack_valid`` is high counts once, so
+pulses may follow one another in consecutive cycles.
 
 Clients are reset with ``rst_core_n`` and start to grant credits and send
 acknowledgments from the fourth core cycle after its release. The engine

@@ -190,10 +190,11 @@ follow.
   the fence on, before its epoch closes. ``epoch_complete`` must therefore
   include the closed flag, as the microarchitecture states.
 - **Client re-enable.** Software enables a client while the client is held
-  in reset, and releases it afterwards. Software resets a disabled client
+  in reset, and releases it afterwards. The model resets a disabled client
   only while no epoch is in flight, and enables it only after the client's
   last credit and acknowledgment pulses have reached the engine. Both take
-  far fewer cycles than an APB access.
+  far fewer cycles than an APB access. Resets of a disabled client under
+  traffic are covered by the testbench (``config`` and ``random`` runs).
 - **Disabled client.** The credit count and window are cleared when the
   mask write is applied, and credit pulses and acknowledgments of a
   disabled client are dropped at the edge register.
