@@ -194,7 +194,8 @@ follow.
   only while no epoch is in flight, and enables it only after the client's
   last credit and acknowledgment pulses have reached the engine. Both take
   far fewer cycles than an APB access. Resets of a disabled client under
-  traffic are covered by the testbench (``config`` and ``random`` runs).
+  traffic are covered by the testbench (``mask`` run, and the ``config`` and
+  ``random`` runs).
 - **Disabled client.** The credit count and window are cleared when the
   mask write is applied, and credit pulses and acknowledgments of a
   disabled client are dropped at the edge register.
@@ -224,33 +225,38 @@ written another way. Each one is a testbench case.
        decided on the old count, removes it, so the acknowledgment is lost.
        The window check failed in a trace of 9 steps.
      - One client acknowledges two messages of one epoch in consecutive
-       cycles while its bank is otherwise idle. The epoch must complete.
+       cycles while its bank is otherwise idle. The epoch must complete
+       (``readies`` and ``random``, spacing 1).
    * - Forwarding from two cycles earlier
      - With only the previous write forwarded, an update whose read happened
        at the edge of the write two cycles earlier added to the old word.
        The bank count differed from the acknowledgments taken in a trace
        of 21 steps.
      - One client acknowledges one epoch in cycles t and t + 2, and in t,
-       t + 1 and t + 2. The completion must come exactly once.
+       t + 1 and t + 2. The completion must come exactly once
+       (``readies`` and ``random``, spacings 2 and 3).
    * - Release before enable
      - If a client may be released from reset before it is enabled, it
        grants its credits while still disabled and they are dropped. Once
        enabled it has no credit left to grant, which stops the broadcast.
        The credit check failed in a trace of 6 steps.
      - Disable, reset, enable and release a client in that order in
-       mid-traffic, and check that it gets every message of later epochs.
+       mid-traffic, and check that it gets every message of later epochs
+       (``mask``).
    * - Bank with every client disabled
      - Without the done bit set at the fence, a bank whose clients are all
        disabled never gets an update, and the first epoch never completes.
        The message model deadlocked in a trace of 17 steps, and the
        pipeline model broke its done invariant in a trace of 6 steps.
-     - A mask that disables every client of one bank, then a run of fences.
+     - A mask that disables every client of one bank, then a run of fences
+       (``mask``).
    * - Credits kept on disable
      - When a disable leaves the credit count as it was, the re-enabled
        client grants its buffers again and the count exceeds them. The
        credit check failed in a trace of 8 steps.
      - Disable a client that holds credits, reset and re-enable it, and
        check that it never holds more messages than its buffers.
+       (``mask``).
 
 One further change survived. Deciding that an epoch's writes are done from
 its own PTEs alone, rather than from the running count, found no error,

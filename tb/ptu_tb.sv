@@ -62,8 +62,10 @@ module ptu_tb;
   int client_consume_max [CLIENTS];
   int client_ack_min [CLIENTS];
   int client_ack_max [CLIENTS];
+  int client_ack_gap [CLIENTS];
   logic [23:0] client_hold = '0;
   logic [23:0] client_rogue = '0;
+  logic [23:0] client_ack_hold = '0;
 
   int cpl_ready_pct = 100;
   int watchdog_cycles = 200000;
@@ -162,6 +164,8 @@ module ptu_tb;
       .ack_min     (client_ack_min[c]),
       .ack_max     (client_ack_max[c]),
       .rogue       (client_rogue[c]),
+      .ack_hold    (client_ack_hold[c]),
+      .ack_gap     (client_ack_gap[c]),
       .inv_valid   (inv_valid[c]),
       .inv_data    (inv_data[80*c +: 80]),
       .inv_credit  (inv_credit[c]),
@@ -276,6 +280,7 @@ module ptu_tb;
       client_consume_max[c] = consume_max;
       client_ack_min[c] = ack_min;
       client_ack_max[c] = ack_max;
+      client_ack_gap[c] = 1;
     end
   endfunction
 
@@ -349,6 +354,17 @@ module ptu_tb;
       last = first + size;
       plan_range(first, size);
     end
+  endfunction
+
+  // plan ranges that join or just miss an open range at base from below
+  function automatic void plan_below(longint base);
+    plan_range(base, 5);
+    plan_range(base - 10, 9);
+    plan_range(base + 20, 3);
+    plan_range(base - 40, 61);
+    plan_range(base + 30, 0);
+    plan_range(base - 1, 30);
+    plan_range(base - 100, 97);
   endfunction
 
   function automatic void push_pte(logic [6:0] tag);
@@ -541,6 +557,7 @@ module ptu_tb;
     ptes_pushed = 0;
     client_hold = '0;
     client_rogue = '0;
+    client_ack_hold = '0;
     #(length * core_period);
     rst_core_n = 1'b1;
   endtask
@@ -730,6 +747,21 @@ module ptu_tb;
     end
     wait_idle();
 
+    say("ranges: ranges that abut or overlap a power of two from below, with bit 39 clear and set");
+    for (int k = 8; k <= 40; k++) begin
+      plan_below(longint'(1) << k);
+      push_batch(0);
+      if (k < 39) begin
+        plan_below((longint'(1) << 39) + (longint'(1) << k));
+        push_batch(0);
+      end
+      wait_queue_below(100);
+    end
+    plan_below(longint'(1) << 39);
+    plan_below((longint'(1) << 41) - 64);
+    push_batch(0);
+    wait_idle();
+
     say("ranges: 60 random range-only batches");
     for (int i = 0; i < 60; i++) begin
       if (i % 3 == 0) begin
@@ -789,6 +821,33 @@ module ptu_tb;
     end
     wait_idle();
     set_clients(8, 1, 2, 2, 4);
+
+    // A late client keeps an older head in its bank, so the runs of its neighbours grow at
+    // their tails and the tail passes every run index of their queues.
+    for (int pass = 0; pass < 4; pass++) begin
+      int late;
+      int lag;
+      late = pass < 2 ? 0 : pass - 1;
+      lag = pass == 0 ? 5 : pass == 1 ? 10 : 7;
+      say($sformatf("readies: epochs of two to four messages, client %0d of each bank acknowledging %0d cycles late",
+                    late, lag));
+      for (int b = 0; b < 8; b++) begin
+        client_ack_min[3 * b + late] = lag;
+        client_ack_max[3 * b + late] = lag;
+        client_ack_min[3 * b + (late + 1) % 3] = 1;
+        client_ack_max[3 * b + (late + 1) % 3] = 1;
+        client_ack_min[3 * b + (late + 2) % 3] = 1;
+        client_ack_max[3 * b + (late + 2) % 3] = 3;
+      end
+      for (int i = 0; i < 40; i++) begin
+        plan_scattered(random_range(2, 4));
+        push_batch(0);
+      end
+      wait_idle();
+    end
+    set_clients(8, 1, 2, 2, 4);
+
+    protocol_cases();
 
     say("readies: cpl_ready held low, then high");
     set_axi(100, 100, 1, 30);
@@ -1404,36 +1463,68 @@ module ptu_tb;
     end
   endtask
 
-  // Acknowledgment patterns that the protocol models found to break a bank.
+  task automatic wait_messages(int baseline [CLIENTS], int count);
+    int start;
+    start = u_sb.cycle;
+    for (int c = 0; c < CLIENTS; c++) begin
+      while (u_sb.mask[c] && u_sb.client_messages[c] < baseline[c] + count) begin
+        @(posedge clk_core);
+        if (u_sb.cycle - start > 5000) begin
+          fail($sformatf("%s: client %0d did not receive %0d messages (%s)", test_name, c, count, u_sb.pending_text()));
+        end
+      end
+    end
+  endtask
+
+  // Acknowledgment spacings that the protocol models found to break a bank. One client
+  // of every bank answers an epoch of two or three messages at a fixed spacing, while
+  // the other two hold theirs back, so the bank sees that client alone.
   task automatic protocol_cases();
-    int bank;
-    int first;
+    int saved_min [CLIENTS];
+    int saved_max [CLIENTS];
+    int baseline [CLIENTS];
+    logic [23:0] testers;
 
-    bank = random_range(0, 7);
-    first = 3 * bank;
-    say($sformatf("random: client %0d acknowledges back to back with its bank otherwise idle", first));
-    client_ack_min[first + 1] = 40;
-    client_ack_max[first + 1] = 40;
-    client_ack_min[first + 2] = 40;
-    client_ack_max[first + 2] = 40;
-    client_ack_min[first] = 1;
-    client_ack_max[first] = 1;
-    plan_scattered(2);
-    push_batch(0);
-    wait_idle();
+    saved_min = client_ack_min;
+    saved_max = client_ack_max;
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_ack_min[c] = 1;
+      client_ack_max[c] = 1;
+    end
 
-    say($sformatf("random: client %0d acknowledges in cycles t and t + 2, and t to t + 2", first));
-    for (int i = 0; i < 8; i++) begin
-      client_ack_min[first] = 1;
-      client_ack_max[first] = i % 2 == 0 ? 2 : 1;
-      plan_scattered(random_range(2, 6));
-      push_batch(0);
-      wait_idle();
+    for (int position = 0; position < 3; position++) begin
+      testers = 24'h249249 << position;
+      for (int count = 2; count <= 3; count++) begin
+        for (int gap = 1; gap <= 3; gap++) begin
+          say($sformatf("%s: client %0d of each bank acknowledges %0d messages at a spacing of %0d, bank otherwise idle",
+                        test_name, position, count, gap));
+          wait_idle();
+
+          // hold every acknowledgment until the epoch has reached all clients
+          baseline = u_sb.client_messages;
+          client_ack_hold = ALL_CLIENTS;
+          for (int c = 0; c < CLIENTS; c++) begin
+            client_ack_gap[c] = testers[c] ? gap : 1;
+          end
+          plan_scattered(count);
+          push_batch(0);
+          wait_messages(baseline, count);
+          wait_cycles(3);
+
+          // release the chosen clients first, the others once their updates are done
+          client_ack_hold = ~testers;
+          wait_cycles(count * gap + 12);
+          client_ack_hold = '0;
+          wait_idle();
+        end
+      end
     end
-    for (int c = first; c < first + 3; c++) begin
-      client_ack_min[c] = 2;
-      client_ack_max[c] = 4;
+
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_ack_gap[c] = 1;
     end
+    client_ack_min = saved_min;
+    client_ack_max = saved_max;
   endtask
 
   // a random mix of everything

@@ -14,6 +14,8 @@ module ptu_tb_client
   input  int          ack_min,
   input  int          ack_max,
   input  logic        rogue,
+  input  logic        ack_hold,
+  input  int          ack_gap,
   input  logic        inv_valid,
   input  logic [79:0] inv_data,
   output logic        inv_credit,
@@ -27,6 +29,7 @@ module ptu_tb_client
   int received = 0;
   int credits_due = 0;
   bit credit_is_grant = 1'b0;
+  int last_ack = -1000;
   int consume_at [$];
   int ack_at [$];
   logic [6:0] ack_tag [$];
@@ -36,6 +39,7 @@ module ptu_tb_client
     granted = 0;
     received = 0;
     credits_due = buffers;
+    last_ack = -1000;
     consume_at.delete();
     ack_at.delete();
     ack_tag.delete();
@@ -92,13 +96,15 @@ module ptu_tb_client
         credit_is_grant <= 1'b0;
       end
 
-      // acknowledge in arrival order
+      // Acknowledge in arrival order. A held acknowledgment waits, so the bench can
+      // release a group at a chosen spacing.
       if (rogue) begin
         ack_valid <= random_range(0, 3) == 0;
         ack_epoch <= 7'($urandom);
-      end else if (age >= 3 && ack_at.size() > 0 && ack_at[0] <= now) begin
+      end else if (age >= 3 && !ack_hold && now - last_ack >= ack_gap && ack_at.size() > 0 && ack_at[0] <= now) begin
         ack_valid <= 1'b1;
         ack_epoch <= ack_tag[0];
+        last_ack = now;
         void'(ack_at.pop_front());
         void'(ack_tag.pop_front());
       end else begin
