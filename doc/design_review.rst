@@ -7,7 +7,8 @@ of the plan, and DR-12 to DR-15 from a second reading of the plan and the
 requirements. Nothing was run for either review. Each finding below is a
 case that fails on the plan as first written. The last column names the
 testbench run (``+test=NAME``) or flow run that shows the fix, and its
-outcome on the current design.
+outcome on the current design. Bench outcomes are from the signoff run of
+the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +27,15 @@ outcome on the current design.
      - A half is handed over only when full, or when the writer holds none.
        A half can hold several batches, and each fence records its position
        as a PTE count.
-     - ``batch_sizes``: sizes 1, 255, 256, 257 and 300; see the README
+     - ``batch_sizes``: passes, 0.997 writes per cycle for 255, 256, 257
+       and 300 PTEs (0.506 for 1, which the fence beat bounds)
    * - DR-2
      - Range-only batches with a single-port range list need a write and a
        read per range, so broadcasts top out at 0.5 per cycle.
      - high
      - The range list is the 1R1W register file ``fakeregfile_128x64``.
-     - ``ranges`` and the range phase of ``workload``
+     - ``ranges`` and the range phase of ``workload``: pass, 0.991
+       invalidations per cycle
    * - DR-3
      - ``cpl_ready`` (or an AXI ready) high in two cycles in a row. A
        registered ready reaches the output register a cycle late, so a held
@@ -41,7 +44,7 @@ outcome on the current design.
      - medium
      - The ready inputs of sending links drive their output register's load
        enable directly.
-     - ``readies``
+     - ``readies``: passes, each write and completion exactly once
    * - DR-4
      - A mask disables all three clients of one bank, whose done bit then
        never sets, so every fence hangs. A client re-enabled with fresh
@@ -50,7 +53,7 @@ outcome on the current design.
      - At epoch open the epoch table sets the done bit of every bank whose
        clients are all disabled. A disabled client's credits and window are
        held at zero.
-     - ``mask``
+     - ``mask``: passes
    * - DR-5
      - A mask write checks an idle status that is 9 to 18 core cycles old in
        the APB domain and lands in the middle of a new epoch, so a newly
@@ -58,7 +61,7 @@ outcome on the current design.
      - high
      - The core makes the check and the update, holding off fence allocation
        while it does. A refused write ends with ``apb_pslverr``.
-     - ``config``
+     - ``config``: passes
    * - DR-6
      - A core reset alone with AW taken and W pending. The slave pairs a new
        W with the old AW, old B responses hit a cleared counter, and clients
@@ -68,7 +71,7 @@ outcome on the current design.
      - ``rst_core_n`` also resets the link partners, clients start four
        cycles after the release, and each domain's handshake outputs are
        forced low by its asynchronously asserted reset.
-     - ``core_reset``, ``apb_reset``
+     - ``core_reset``, ``apb_reset``: pass
    * - DR-7
      - The kit's models of ``fakeram_256x128`` and ``fakeram7_64x21`` OR a
        write into the old word, and the register files' models have the
@@ -77,14 +80,15 @@ outcome on the current design.
      - medium
      - The project models each macro type from its LEF pins, with plain
        writes and a stated read-during-write result.
-     - ``reuse``: every half refilled and more than 128 fences
+     - ``reuse``: passes, every half refilled and more than 128 fences
    * - DR-8
      - ``EPOCHS`` above 64 needs 128-deep banks and a second fence memory,
        which makes 13 macros and a middle stack taller than the core.
      - medium
      - The 12 macros cap ``EPOCHS`` at 64. The first synthesis counts cells
        at 64 and the planned size is corrected if it is below 50,000.
-     - first synthesis, recorded in runs/
+     - first synthesis (runs/, Synthesis 001): 94,819 cells at 64 and
+       78,718 at 32, so ``EPOCHS`` is 32 and the planned size is corrected
    * - DR-9
      - West pins in front of batch buffer A cannot cross it on M5 or M7,
        which are vertical, and the stock M4 pin layer lies on its blockage.
@@ -116,7 +120,7 @@ outcome on the current design.
      - high
      - An epoch completes only when it is also closed, and the broadcaster
        takes and closes every message even when it skips every client.
-     - ``mask``: mask 0 with 200 PTEs and a fence
+     - ``mask``: passes, mask 0 with 200 PTEs and a fence
    * - DR-13
      - A client disabled, reset and enabled again grants its credits while
        still disabled. Holding the count at zero loses them and stalls every
@@ -126,7 +130,7 @@ outcome on the current design.
      - A disabled client's count is held at zero and its credits are
        ignored. Software enables a client while it is held in reset and
        then releases it, and the mask resets to all enabled.
-     - ``mask``
+     - ``mask``: passes
    * - DR-14
      - With a copy of the mask in each domain, a core reset alone restores
        the core copy while the APB register still shows the client disabled,
@@ -136,7 +140,7 @@ outcome on the current design.
      - The mask and the engine enable exist only in the core domain, reset
        by the core reset alone, which also disables the engine. APB reads
        return the core copy.
-     - ``core_reset``, ``apb_reset``
+     - ``core_reset``, ``apb_reset``: pass
    * - DR-15
      - The command link carries one beat per cycle and each range gives at
        most one message, so one steady mix of PTEs and ranges reaches about
@@ -145,7 +149,7 @@ outcome on the current design.
      - The workload has two phases, PTEs with rare fences and then
        non-merging ranges with about 110 per fence, each figure measured
        over its own phase.
-     - ``workload``
+     - ``workload``: passes, 0.999 and 0.991 over the two phases
 
 One point was raised and needs no fix. The single-port fence memory takes a
 write and a read for each fence, so a stream of fences with no ranges is
