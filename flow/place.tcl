@@ -14,9 +14,10 @@ estimate_parasitics -placement
 repair_design -slew_margin 25
 
 # Legalize
-# Repair adds about 12,000 buffers, and the default reach (500 sites, 100
-# rows) left 427 cells unplaced (DPL-0036), so the search is widened.
-detailed_placement -max_displacement {1000 200}
+# The default reach (500 sites, 100 rows) is kept. This release reads
+# -max_displacement in microns, and a die-wide search left the endcaps off
+# their rows (DPL-0004).
+detailed_placement
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement" $legal_log
 
@@ -25,7 +26,7 @@ estimate_parasitics -placement
 puts [format "legalized: setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
-  detailed_placement -max_displacement {1000 200}
+  detailed_placement
   tee -variable legal_log [list check_placement -verbose]
   require_clean "check_placement after timing repair" $legal_log
 }

@@ -137,17 +137,14 @@ check "bank rows" [expr {$bank_rows_ok && $channel >= 15.0}] \
   [format "banks 0 to 3 north and 4 to 7 south in MY and R0 pairs, channel %.1f um (15 um or more)" $channel]
 
 # Keep-outs
-# No standard cell may sit within the 2 um row halo of a macro, and each pin
-# edge needs its partial blockage.
+# Rows are cut within the 2 um halo of every macro, so that no standard cell
+# can be legalized there, and each pin edge needs its partial blockage. The
+# global placer ignores rows, so the halo is judged by the rows themselves.
 set halo [expr {round(2.0 * $dbu) - 1}]
 set crowded 0
 set macro_boxes [lmap inst $macros {$inst getBBox}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
+foreach row [$block getRows] {
+  set box [$row getBBox]
   foreach macro_box $macro_boxes {
     if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
         [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
@@ -155,7 +152,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check "macro halo" [expr {$crowded == 0}] "$crowded cells within 2 um of a macro"
+check "macro halo" [expr {$crowded == 0}] "$crowded rows within 2 um of a macro"
 set unguarded 0
 foreach inst $macros {
   set box [$inst getBBox]
@@ -308,7 +305,11 @@ check "reset synchronizers" [expr {$synchronizers == 4}] "$synchronizers flops w
 # Fences
 set fences 0
 foreach region [$block getRegions] {
-  if {[regexp {^queue_(\d+)$} [$region getName] -> client] && [llength [$region getRegionInsts]] > 0} {
+  set members 0
+  foreach group [$region getGroups] {
+    incr members [llength [$group getInsts]]
+  }
+  if {[regexp {^queue_(\d+)$} [$region getName] -> client] && $members > 0} {
     set box [lindex [$region getBoundaries] 0]
     set at_edge [expr {$client < 12 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
     set x0 [expr {[$core xMin] + ($client % 12) * $span}]
