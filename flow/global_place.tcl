@@ -16,6 +16,12 @@ foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
   }
 }
 
+# Give every constant input a tie cell of its own
+# Synthesis leaves one tie cell of each kind for the whole block, and the
+# macros' write masks alone put 576 loads on them.
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+
 # Place globally
 # The timing-driven mode of this release keeps its repairs and rebuffers
 # every driver at each reweighting, which took over ten minutes a round at

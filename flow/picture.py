@@ -29,16 +29,28 @@ view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
 layout = view.active_cellview().layout()
 
-# Flatten, so that no cell frames or names are drawn
-layout.flatten(view.active_cellview().cell.cell_index(), -1, True)
+# Draw each instance's box
+# The kit's LEF gives no cell outlines, so standard cells and macros are drawn
+# from their instance boxes, taps and endcaps left out.
+top = view.active_cellview().cell
+cell_layer = layout.layer(pya.LayerInfo(100, 0, "CELLS"))
+macro_layer = layout.layer(pya.LayerInfo(101, 0, "MACROS"))
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("TAPCELL"):
+        continue
+    target = macro_layer if name.startswith("fake") else cell_layer
+    top.shapes(target).insert(instance.bbox())
 
-# Show cells, macros (their M4 blockage), fences, pins and the top straps only
+# Flatten, so that no cell frames or names are drawn
+layout.flatten(top.cell_index(), -1, True)
+
+# Show cells, macros, fences and signal pins only
 styles = {
-    "OUTLINE": (0x9cc3ea, 0x6a9fd4, 1),
+    "CELLS": (0x6a9fd4, 0x6a9fd4, 0),
+    "MACROS": (0x505050, 0x202020, 0),
     "REGIONS": (0xe8a33d, 0xe8a33d, 5),
-    "PLACEMENT_BLK": (0xb0b0b0, 0xb0b0b0, 9),
-    "M9": (0x8fbf5a, 0x8fbf5a, 1),
-    "M4": (0x606060, 0x303030, 0),
+    "OUTLINE": (0xffffff, 0x000000, 1),
 }
 view.clear_layers()
 for index in layout.layer_indexes():

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # Estimate congestion with the global router
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $report_dir/place_congestion.rpt]
 if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
   fail "no total overflow in the global route log"

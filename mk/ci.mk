@@ -4,13 +4,13 @@
 
 ci: ci-function ci-tests ci-flow ci-early ci-floorplan
 
-# sign-off of the sources, the bench and its mutants
+# sign-off of the sources, the bench, its coverage and its mutants
 ci-function:
-	signoff run signoff/ptu.toml --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # reference model tests
 ci-tests:
-	python3 -m pytest -q tests
+	pytest-3 -q tests
 
 # flow through global placement
 ci-flow: gplace

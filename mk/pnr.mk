@@ -12,14 +12,15 @@ OPENROAD := openroad -no_init -exit
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 gplace: $(PNR_DIR)/3_gplace.odb
-place: $(PNR_DIR)/4_place.odb
+place: $(PNR_DIR)/reports/place_summary.txt
 picture: runs/ptu_placed.png
 
 # Stage inputs by content
 $(eval $(call content_stamp,pnr_floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl $(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_scan,flow/setup.tcl flow/scan.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_gplace,flow/setup.tcl flow/global_place.tcl flow/scan_tree.tcl flow/fences.tcl $(PNR_SDC)))
-$(eval $(call content_stamp,pnr_place,flow/setup.tcl flow/place.tcl flow/report.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_place,flow/setup.tcl flow/place.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_report,flow/setup.tcl flow/report_place.tcl flow/report.tcl $(PNR_SDC)))
 
 # The netlist is built before its hash is taken.
 $(BUILD)/stamps/pnr_floorplan.sha: $(PNR_NETLIST)
@@ -37,6 +38,10 @@ $(PNR_DIR)/3_gplace.odb: $(PNR_DIR)/2_scan.odb $(BUILD)/stamps/pnr_gplace.sha
 
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_gplace.odb $(BUILD)/stamps/pnr_place.sha
 	$(OPENROAD) -log $(PNR_DIR)/4_place.log flow/place.tcl || { rm -f $@; exit 1; }
+
+# The report reads the placed database, so a failed report keeps it.
+$(PNR_DIR)/reports/place_summary.txt: $(PNR_DIR)/4_place.odb $(BUILD)/stamps/pnr_report.sha
+	$(OPENROAD) -log $(PNR_DIR)/4_report.log flow/report_place.tcl || { rm -f $@; exit 1; }
 
 check-floorplan: $(PNR_DIR)/3_gplace.odb
 	$(OPENROAD) -log $(PNR_DIR)/check_floorplan.log scripts/check_floorplan.tcl
