@@ -27,13 +27,13 @@ built yet.
 | Coverage, lines and branches | 90% each | 99.9% of lines, 98.8% of branches | same run |
 | Cells | about 50,000 planned, ceiling 100,000 | 78,718 synthesized at `EPOCHS` = 32 | Synthesis 001 |
 | Core outline | 1.6:1 at 50% starting utilization | 221.9 x 138.8 um, 50.0% | Placement 003 |
-| Setup at SS, placed, ideal clocks | WNS no worse than -55 ps at placement | PLACE_WNS | Placement 003 |
-| Global route overflow at placement | none | PLACE_OVERFLOW | Placement 003 |
-| SLVT share of cells | at most 25% | PLACE_SLVT | Placement 003 |
-| Max transition on data nets | 120 ps | PLACE_SLEW | Placement 003 |
+| Setup at SS, placed, ideal clocks | WNS no worse than -55 ps at placement | -1 ps (TNS -1 ps) | Placement 003 |
+| Global route overflow at placement | none | 0 | Placement 003 |
+| SLVT share of cells | at most 25% | 11.0% | Placement 003 |
+| Max transition on data nets | 120 ps | no violation (repair aims at 90 ps) | Placement 003 |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff --early` on the global placement |
 
-The figures come from commit COMMIT_ID. The bench and mutant figures are from
+The figures come from commit fbb32d4. The bench and mutant figures are from
 `signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants`, and the
 placement figures from `make place` (8 threads), whose records are in runs/.
 Placed timing uses placement parasitics and ideal clocks; no clock tree is
@@ -43,14 +43,14 @@ built, so hold and clock figures are not measured yet.
 
 Closed:
 
-- The specification (doc/specification.rst), the interface (doc/interface.rst),
-  the unit interfaces (doc/microarchitecture.rst), the integration notes and
+- The documents in doc/: the PTU specification, the PTU interface, the PTU
+  microarchitecture, the PTU integration notes, the PTU protocol models, and
   the design review table with DR-1 to DR-15 and their outcomes.
 - The two Murphi protocol models (`make model`, outside CI), with their
   counterexamples as directed bench cases, and the Python reference model
   with its tests.
 - The full RTL at `EPOCHS` = 32 and the self-checking testbench, with
-  mutants in CI. `EPOCHS` is 32 because the first synthesis counted 94,819
+  coverage and mutants in CI. `EPOCHS` is 32 because the first synthesis counted 94,819
   cells at 64 (runs/, Synthesis 001).
 - Synthesis, the SDC of both modes, and the layout flow through placement on
   the planned floorplan, with scan flops and clock gates. CI runs the flow
