@@ -320,9 +320,8 @@ and an aspect of 1.6:1. At ``EPOCHS`` = 32 the cells take 10,366 um2 and the
 twelve macros 5,024 um2 with their rounding to the row grid, so the core
 needs (10,366 + 5,024) / 0.5 = 30,780 um2, which gives a width of
 sqrt(30,780 x 1.6) = 221.9 um and a height of 138.7 um, 138.8 um on the
-row grid. The middle stack
-of two bands, two bank rows of 28 um and the channel fits in that height
-with a channel of 36.8 um. The flow derives the outline again from each
+row grid. The middle stack of two bands, two bank rows of 28 um and the
+channel fits in that height with a channel of 36.8 um. The flow derives the outline again from each
 netlist, so it is not frozen yet.
 
 x runs east and y north.
