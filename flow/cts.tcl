@@ -1,0 +1,113 @@
+# PTU clock tree stage
+
+set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 4_place.odb]
+set corners ss
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+set project_dir [file dirname $flow_dir]
+
+# Estimate clock wires on M5
+# The platform estimate (51 ohm/um) is well above M5, where the tree is routed.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Build the trees
+# The kit has no CLKBUF cell, so the tree uses the RVT buffers.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+  -root_buf BUFx16f_ASAP7_75t_R \
+  -sink_clustering_enable
+
+# Buffer the wires from the clock ports to the tree roots
+# The builder places each root at the middle of its sinks, which leaves the
+# APB root about 220 um from its port on the far edge.
+repair_clock_nets
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after the tree" $legal_log
+
+# Re-read the constraints with the tree built
+# The port budgets then count from the mean clock arrival of the tree.
+set ::clock_tree_built 1
+tee -variable sdc_log [list read_sdc $sdc_file]
+require_clean "read_sdc with the tree built" $sdc_log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the tree before repair
+puts [format "tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_clock_skew -setup -digits 1 > $report_dir/cts_skew_tree.rpt
+report_clock_latency -digits 1 > $report_dir/cts_latency_tree.rpt
+source $project_dir/scripts/clock_report.tcl
+set file [open $report_dir/cts_clocks_tree.txt w]
+puts $file [join $clock_lines "\n"]
+close $file
+
+# Repair setup
+repair_timing -setup
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after timing repair" $legal_log
+
+# Repair slew again
+# Timing repair removes buffers that the placement stage added for slew.
+# Case analysis is lifted so that the scan enable is repaired too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after the second repair" $legal_log
+
+# Connect the supplies of added buffers
+global_connect
+check_supplies
+
+write_db $pnr_dir/5_cts.odb
+puts "wrote $pnr_dir/5_cts.odb"
+
+# Report timing and the tree
+estimate_parasitics -placement
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_setup_ss.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+report_clock_skew -setup -digits 1 > $report_dir/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.rpt
+report_clock_latency -digits 1 > $report_dir/cts_latency.rpt
+source $project_dir/scripts/clock_report.tcl
+set file [open $report_dir/cts_clocks.txt w]
+puts $file [join $clock_lines "\n"]
+close $file
+
+# Count cells and area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set cells 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+
+set summary [format "wns_ns=%.3f tns_ns=%.3f hold_ns=%.3f cells=%d clock_buffers=%d area_um2=%.0f" \
+  [expr {$setup_wns / 1000.0}] [expr {$setup_tns / 1000.0}] [expr {$hold_wns / 1000.0}] \
+  $cells $clock_buffers $cell_area]
+set file [open $report_dir/cts_summary.txt w]
+puts $file $summary
+close $file
+puts "cts: $summary"

@@ -61,8 +61,12 @@ Open (signoff/pending lists each check with its reason):
 - The block is about 1.6 times the planned 50,000 cells. The acknowledgment
   queues, port queues and bank pipelines that the plan fixes hold about
   54,000 cells at any `EPOCHS`.
-- No clock tree, routing, GDS, scan stitching or full sign-off run yet, so
-  every check that needs the routed database is open.
+- No routing, GDS, scan stitching or full sign-off run yet, so every check
+  that needs the routed database is open. A first clock tree (`make cts`,
+  outside CI, runs/ Clock tree 001) misses setup by 29 ps and hold by 88 ps
+  at SS, and spreads the port registers 83.8 ps around their mean against
+  the 56 ps limit, because the SRAM clock pins and the clock gates share one
+  macro tree. That is the next work.
 - Two mutants survive. Each needs an epoch sent count above 128, which the
   128-range limit makes unreachable.
 - OpenSTA leaves the registers behind clock gates untimed in shift mode,
@@ -86,6 +90,7 @@ Debian package `rumur`. The reference model's tests use Debian's
 | `make floorplan`, `make place` | the layout flow through placement, databases in `build/pnr/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make picture` | draws `runs/ptu_placed.png` from the placed database |
+| `make cts` | the first clock tree on the placed database, with the project's own skew and slew measurement (outside CI) |
 | `make model` | runs the two Murphi protocol models (outside CI) |
 
 Each stage reruns when the content of its inputs changes, not their dates.
