@@ -1,6 +1,6 @@
 # PTU clock tree stage
 
-set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 4_place.odb]
+set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 4_1_scan.odb]
 set corners ss
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set report_dir $pnr_dir/reports
@@ -11,6 +11,26 @@ set project_dir [file dirname $flow_dir]
 # The platform estimate (51 ohm/um) is well above M5, where the tree is routed.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Hold the SRAM clock pins off the tree builder
+# The builder puts macros and clock gates on one tree of their own, which
+# clocked the SRAMs up to 60 ps off the registers. The pins are hung on the
+# register tree once it is built.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
 # Build the trees
 # The kit has no CLKBUF cell, so the tree uses the RVT buffers.
@@ -23,20 +43,62 @@ clock_tree_synthesis \
 # The builder places each root at the middle of its sinks, which leaves the
 # APB root about 220 um from its port on the far edge.
 repair_clock_nets
-detailed_placement
-tee -variable legal_log [list check_placement -verbose]
-require_clean "check_placement after the tree" $legal_log
 
-# Re-read the constraints with the tree built
-# The port budgets then count from the mean clock arrival of the tree.
+# Time the tree as built
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc $sdc_file]
 require_clean "read_sdc with the tree built" $sdc_log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $flow_dir/clock_balance.tcl
+
+# Hang the SRAM clock pins beside the register leaves
+# Each SRAM gets a buffer of its own on the net that feeds the nearest leaf
+# buffer of the register tree, so its clock arrives with that leaf's flops.
+set leaf_buffers [register_leaf_buffers]
+if {[llength $leaf_buffers] == 0} {
+  fail "no leaf buffer of the register tree found"
+}
+set sram_buffers {}
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  lassign [inst_centre $inst] x y
+  if {![dict exists $sram_buffers [$inst getName]]} {
+    set nearest [nearest_inst $leaf_buffers [[$iterm getBBox] xMin] [[$iterm getBBox] yMin]]
+    set name "clkbuf_sram_[dict size $sram_buffers]"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set sram_buffers [$inst getName] $net
+    puts "cts: [$inst getName] clocked by $name beside [$nearest getName]"
+  }
+  $iterm connect [dict get $sram_buffers [$inst getName]]
+}
+estimate_parasitics -placement
+
+# Balance the gated branches
+puts [format "tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+source $project_dir/scripts/clock_report.tcl
+balance_gated_branches 4
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after the tree" $legal_log
+
+# Re-read the constraints with the tree balanced
+# The port budgets count from the mean clock arrival at the registers.
+tee -variable sdc_log [list read_sdc $sdc_file]
+require_clean "read_sdc with the tree balanced" $sdc_log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Report the tree before repair
-puts [format "tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+puts [format "tree balanced: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 report_clock_skew -setup -digits 1 > $report_dir/cts_skew_tree.rpt
 report_clock_latency -digits 1 > $report_dir/cts_latency_tree.rpt

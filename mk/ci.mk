@@ -1,8 +1,8 @@
 # Continuous integration
 
-.PHONY: ci ci-function ci-tests ci-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-tests ci-flow ci-early ci-floorplan ci-chains
 
-ci: ci-function ci-tests ci-flow ci-early ci-floorplan
+ci: ci-function ci-tests ci-flow ci-early ci-floorplan ci-chains
 
 # sign-off of the sources, the bench, its coverage and its mutants
 ci-function:
@@ -21,3 +21,10 @@ ci-early: gplace
 
 # floorplan and scan targets
 ci-floorplan: check-floorplan
+
+# scan chains stitched on the global placement
+ci-chains: gplace
+	@mkdir -p $(BUILD)/ci/chains
+	PNR_DIR=$(BUILD)/ci/chains STITCH_DB=$(BUILD)/pnr/3_gplace.odb \
+	  $(OPENROAD) -log $(BUILD)/ci/chains/stitch.log flow/scan_stitch.tcl
+	CHECK_DB=$(BUILD)/ci/chains/4_1_scan.odb $(OPENROAD) -log $(BUILD)/ci/chains/check.log scripts/check_chains.tcl

@@ -3,3 +3,4 @@ place_001,place,,,,,,,none,EPOCHS 64 netlist; legalization after repair_design f
 place_002,place,0.001,0.000,0.000,0,,12295,b19e004+,EPOCHS 32; first placed database; 15743 slew violations on constant nets; ideal clocks
 place_003,place,-0.001,-0.001,0.022,0,,12788,fbb32d4,tie fanout and port buffers and scan enable repaired; 0 slew violations; ideal clocks
 cts_001,cts,-0.029,-0.171,-0.088,,,13552,fbb32d4+,first clock trees at SS; port register spread 83.8 ps over the 56 ps limit; 9 clock nets over the slew limit; no hold repair; fast corner not run
+cts_002,cts,-0.029,-0.186,-0.078,,,13548,cf672ca+,SRAM clock pins hung on the register tree; 119 balance buffers ahead of clock gates; port register spread 31.6 ps; clock-pin slew 48.9 ps at SS; hold repaired later
