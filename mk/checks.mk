@@ -1,0 +1,22 @@
+# Own layout checks
+
+CHECK_DB ?= $(BUILD)/pnr/6_final.odb
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_SESSIONS := ss_func ss_shift ff_func ff_shift
+
+.PHONY: own-checks
+
+own-checks: $(foreach session,$(CHECK_SESSIONS),$(CHECK_DIR)/$(session).txt)
+	python3 scripts/own_checks_summary.py $(CHECK_DIR) $(CHECK_SESSIONS)
+
+# Run one session per corner and mode
+# OpenSTA mixes the clock latencies of corners loaded together. A session
+# that stops early leaves no report and the summary fails on the gap, so the
+# session's own exit status is ignored here.
+$(CHECK_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	-OWN_CHECK_CORNER=$(word 1,$(subst _, ,$*)) OWN_CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  OWN_CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) PNR_THREADS=$(CHECK_THREADS) \
+	  $(OPENROAD) -log $(CHECK_DIR)/$*.log scripts/own_checks.tcl | grep -E '^(own checks|FAIL)'
