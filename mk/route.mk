@@ -14,7 +14,7 @@ gds: $(PNR_DIR)/6_final.gds
 
 $(eval $(call content_stamp,pnr_stitch,flow/setup.tcl flow/scan_stitch.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl $(PNR_SDC)))
-$(eval $(call content_stamp,pnr_grt,flow/setup.tcl flow/global_route.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_grt,flow/setup.tcl flow/global_route.tcl flow/hold_fix.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_route,flow/setup.tcl flow/detail_route.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_final,flow/setup.tcl flow/final.tcl $(PNR_SDC)))
 

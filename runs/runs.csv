@@ -4,3 +4,6 @@ place_002,place,0.001,0.000,0.000,0,,12295,b19e004+,EPOCHS 32; first placed data
 place_003,place,-0.001,-0.001,0.022,0,,12788,fbb32d4,tie fanout and port buffers and scan enable repaired; 0 slew violations; ideal clocks
 cts_001,cts,-0.029,-0.171,-0.088,,,13552,fbb32d4+,first clock trees at SS; port register spread 83.8 ps over the 56 ps limit; 9 clock nets over the slew limit; no hold repair; fast corner not run
 cts_002,cts,-0.029,-0.186,-0.078,,,13548,cf672ca+,SRAM clock pins hung on the register tree; 119 balance buffers ahead of clock gates; port register spread 31.6 ps; clock-pin slew 48.9 ps at SS; hold repaired later
+grt_001,grt,0.005,,,0,,,f7375c5+,repair_timing -hold did not finish its first pass over 6249 endpoints in 70 minutes; stopped
+grt_002,grt,-0.018,-0.033,-0.088,0,,,f7375c5+,no hold repair; detailed route started and stopped at 60% of the first iteration (23 GB) to free memory
+grt_003,grt,-0.088,-1.637,-0.014,0,,,f7375c5+,hold repair by rounds (5253 cells); setup misses at SRAM write pins behind hold chains

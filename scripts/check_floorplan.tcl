@@ -40,6 +40,16 @@ set aspect [expr {$core_width / $core_height}]
 check outline [expr {$aspect >= 1.5 && $aspect <= 1.7}] \
   [format "core %.1f x %.1f um, aspect %.2f (1.5 to 1.7, long edges north and south)" $core_width $core_height $aspect]
 
+# Frozen outline
+# The specification fixes the core and die at RTL freeze, so a netlist that
+# derives another outline fails here.
+set die_width [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+check "frozen outline" [expr {abs($core_width - 221.940) < 0.001 && abs($core_height - 138.780) < 0.001 \
+  && abs($die_width - 224.100) < 0.001 && abs($die_height - 140.940) < 0.001}] \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um (221.940 x 138.780, 224.100 x 140.940)" \
+  $core_width $core_height $die_width $die_height]
+
 # Starting utilization, from the floorplan database
 set start [odb::dbDatabase_create]
 odb::read_db $start $floorplan_db

@@ -3,10 +3,14 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
+# The layout folder can be pointed at another build with -D pnr=FOLDER.
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/ptu.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "$pnr/6_final.odb"
+gds = "$pnr/6_final.gds"
 
 # modes
 [[mode]]
@@ -59,3 +63,35 @@ reason = "the widest register is 24 bits, so APB write data above bit 23 is igno
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
 reason = "every write is a full-width 32-byte beat at an aligned address, and the strobes select the PTE's lane"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge_reg", "u_apb_regs.request_reg"]
+reason = "request and acknowledge of the four-phase configuration handshake, each through a two-stage ptu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core_sync.meta_reg", "u_rst_core_sync.released_reg"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through ptu_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+to = ["u_rst_apb_sync.meta_reg", "u_rst_apb_sync.released_reg"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and is released through ptu_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr[*]_reg", "u_apb_regs.hold_wdata[*]_reg", "u_apb_regs.hold_write_reg"]
+gated_by = ["u_apb_regs.u_request_sync.q_reg"]
+reason = "the APB access is held stable from the request toggle until the acknowledge returns, and the core samples it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data[*]_reg", "u_apb_regs.response_error_reg"]
+gated_by = ["u_apb_regs.u_acknowledge_sync.q_reg"]
+reason = "the core's response is held stable until the next request, and the APB side samples it only on the synchronized acknowledge"

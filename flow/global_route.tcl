@@ -1,0 +1,89 @@
+# PTU global route
+
+set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 5_cts.odb]
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+tee -variable sdc_log [list read_sdc $sdc_file]
+require_clean "read_sdc with the tree built" $sdc_log
+set_propagated_clock [all_clocks]
+
+# Repair hold on placement parasitics
+# Case analysis is lifted so that the scan paths of shift mode are repaired
+# too. flow/hold_fix.tcl says why repair_timing -hold is not used.
+source $flow_dir/hold_fix.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_hold_rounds 10.0 3 {estimate_parasitics -placement}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after hold repair" $legal_log
+
+# Route signals on M2 to M7
+# M1 carries cell pins and rails, and M8 and M9 carry the grid alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_macro_extension 2
+
+tee -variable route_log [list global_route -verbose \
+  -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt]
+if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+  fail "no total overflow in the global route log"
+}
+puts "global route: overflow $overflow"
+if {$overflow > 0} {
+  fail "global route left $overflow overflow"
+}
+
+# Repair with routed parasitics
+# Slew and setup are repaired against the global routes, then what is left
+# of hold at both corners.
+estimate_parasitics -global_routing
+puts [format "routed estimate: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_hold_rounds 5.0 2 {estimate_parasitics -global_routing}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after routed repair" $legal_log
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+
+# Repair antennas on the global routes
+# The diodes go in now, so that detailed routing sees them.
+repair_antennas -iterations 5 -ratio_margin 20
+detailed_placement
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after antenna repair" $legal_log
+
+global_connect
+check_supplies
+write_guides $pnr_dir/route.guide
+write_db $pnr_dir/6_grt.odb
+puts "wrote $pnr_dir/6_grt.odb"
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/grt_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $report_dir/grt_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.rpt
+set summary [format "wns_ns=%.3f tns_ns=%.3f hold_ns=%.3f overflow=%s" \
+  [expr {$setup_wns / 1000.0}] [expr {$setup_tns / 1000.0}] [expr {$hold_wns / 1000.0}] $overflow]
+set file [open $report_dir/grt_summary.txt w]
+puts $file $summary
+close $file
+puts "grt: $summary"
