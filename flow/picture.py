@@ -1,10 +1,14 @@
 # PTU layout picture
 #
 # Run as: klayout -zz -r flow/picture.py -rd layout_file=LAYOUT.def -rd image_file=IMAGE.png
+# Add -rd routed=1 to draw the signal wiring on M2 to M7 instead of the cells.
 
 import os
 
 import pya
+
+routed = globals().get("routed", "0") == "1"
+wire_colours = {"M2": 0x4f7fbf, "M3": 0xbf4f4f, "M4": 0x4fa35a, "M5": 0xc08a2a, "M6": 0x8a5fbf, "M7": 0x3fa8a8}
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -37,7 +41,7 @@ cell_layer = layout.layer(pya.LayerInfo(100, 0, "CELLS"))
 macro_layer = layout.layer(pya.LayerInfo(101, 0, "MACROS"))
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("TAPCELL"):
+    if name.startswith("TAPCELL") or (routed and not name.startswith("fake")):
         continue
     target = macro_layer if name.startswith("fake") else cell_layer
     top.shapes(target).insert(instance.bbox())
@@ -56,7 +60,9 @@ view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name
-    if name in styles:
+    if routed and name in wire_colours:
+        fill, frame, pattern = wire_colours[name], wire_colours[name], 0
+    elif name in styles and not (routed and name == "REGIONS"):
         fill, frame, pattern = styles[name]
     elif name.endswith(".PIN") and name != "M9.PIN":
         fill, frame, pattern = 0xd04040, 0xd04040, 0

@@ -52,3 +52,9 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/klayout.lyt
 .PHONY: check-chains
 check-chains: $(PNR_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) -log $(PNR_DIR)/check_chains.log scripts/check_chains.tcl
+
+# Draw the routed layout
+.PHONY: picture-routed
+picture-routed: runs/ptu_routed.png
+runs/ptu_routed.png: $(PNR_DIR)/6_final.odb flow/picture.py
+	klayout -zz -r flow/picture.py -rd layout_file=$(PNR_DIR)/6_final.def -rd image_file=$@ -rd routed=1
