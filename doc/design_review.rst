@@ -102,7 +102,10 @@ the commit that the README names.
      - medium
      - Hold chains end in a BUFx2 or larger at each SRAM pin, and the base
        repair aims at 90 ps.
-     - clock tree and hold repair, not yet built
+     - hold repair (``flow/hold_fix.tcl``) ends every chain at an SRAM pin
+       in a BUFx2. The chains cost setup: Global route 003 misses by 88 ps
+       at a bank's write-data pin behind a chain of 206 ps at SS (runs/,
+       Global route 001 to 003).
    * - DR-11
      - Floorplan figures in the plan were wrong: the broadcast register far
        from the centre of the client span, bands overlapping the batch

@@ -8,10 +8,11 @@ file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
 # The router's result follows its thread count, which is therefore fixed at
-# seven, so that two routes can run side by side on 15 cores.
-set_thread_count 7
+# 14. Its first pass takes about half an hour here, so the search stops
+# after five passes, and what is left stands in the routing check.
+set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
+detailed_route -droute_end_iter 5 \
   -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -save_guide_updates -verbose 1
 
@@ -26,7 +27,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route \
+  detailed_route -droute_end_iter 5 \
     -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 
