@@ -36,9 +36,9 @@ Outline and pins
    * - Supply pins
      - VDD and VSS on M9
 
-The outline is the one the flow derives from the current netlist, and it is
-not yet frozen. It joins the specification's limits as a die-area goal at
-RTL freeze.
+The die is 224.100 x 140.940 um with the core at 221.940 x 138.780 um inside
+a 1.08 um margin. The outline is frozen with the RTL (PTU specification,
+Floorplan).
 
 Clocks and resets
 -----------------

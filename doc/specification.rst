@@ -241,6 +241,17 @@ register's load enable directly, because a registered ready would let a held
 transfer be taken twice. These fan out to about 300 flip-flops within the
 inside share.
 
+Both clocks enter on the west edge, and each has a tree of its own, built
+by OpenROAD's tree builder from RVT buffers with clock wires estimated on M5.
+The 21 SRAM clock pins are kept off the builder and each SRAM gets its own
+buffer on the net that feeds the nearest leaf of the ungated register tree,
+so the SRAMs are clocked with the flops around them. The builder clocks the
+152 gated branches early, so one BUFx4 at a time is put ahead of each early
+clock gate until its flops arrive within 8 ps of the mean of the ungated
+flops. The port registers must arrive within 5% of the period (55.5 ps) of
+their mean, and the project's own script measures that at each corner,
+since the sign-off figures count one level's registers only.
+
 Each domain has an active-low reset that asserts asynchronously and is
 released through a ``ptu_reset_sync`` of two stages. Logic flip-flops use
 synchronous reset, because ASAP7's scan flip-flops have none. The handshake
@@ -274,7 +285,11 @@ The modes are ``func`` and ``shift``. Full scan uses 16 chains, each within
 one clock domain, with ``scan_en`` and ``test_mode`` on the west edge. Clock
 gates are ICG cells in ``ptu_clock_gate``, with their test enable on
 ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed by the
-reset ports.
+reset ports. The chains are stitched by location after placement, so that
+``scan_in[15]`` to ``scan_out[15]`` carries the 74 flops of ``clk_apb`` and
+the other 15 chains carry 1,064 or 1,065 flops of ``clk_core`` each. No chain
+ends on the first stage of a synchronizer. Every stage inverts, because the
+kit's scan flop has an inverted output only.
 
 Client enable
 -------------
@@ -321,8 +336,29 @@ twelve macros 5,024 um2 with their rounding to the row grid, so the core
 needs (10,366 + 5,024) / 0.5 = 30,780 um2, which gives a width of
 sqrt(30,780 x 1.6) = 221.9 um and a height of 138.7 um, 138.8 um on the
 row grid. The middle stack of two bands, two bank rows of 28 um and the
-channel fits in that height with a channel of 36.8 um. The flow derives the outline again from each
-netlist, so it is not frozen yet.
+channel fits in that height with a channel of 36.8 um.
+
+The die adds a 1.08 um margin (four rows) on every side for the pins and the
+power grid's edge. The outline is frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, from (1.08, 1.08)
+     - 221.940
+     - 138.780
+     - 30,801
+   * - Die, from (0, 0)
+     - 224.100
+     - 140.940
+     - 31,585
+
+The flow still derives the outline from the netlist, and the floorplan check
+fails on any other outline, so the die area can join the limits as a goal.
 
 x runs east and y north.
 
@@ -345,3 +381,13 @@ x runs east and y north.
 Signals route on M1 to M7. M8 and M9 carry the power grid, whose pins are on
 M9, and the grid pitch puts a strap across every macro, whose supply stripes
 run on M4. The flat block takes the whole 3% static IR-drop limit.
+
+RTL freeze
+----------
+
+The RTL is frozen. The runs to the first routed database called for no
+RTL change, the netlist checks on the globally routed database (equiv, rtl,
+structure, crossings, gatesim) passed, and the RTL files are unchanged since
+commit f681cbe. From here on an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message, and the outline above
+stays as it is.

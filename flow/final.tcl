@@ -5,8 +5,10 @@ set corners ss
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 # Fill the rows
-# Filler cells carry only the rails, so they go in after routing.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Filler cells carry only the rails, so they go in after routing. Each
+# threshold flavour needs its own, or the filler step stops (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_supplies
 tee -variable legal_log [list check_placement -verbose]
