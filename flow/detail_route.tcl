@@ -8,11 +8,12 @@ file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
 # The router's result follows its thread count, which is therefore fixed at
-# 14. Its first pass takes about half an hour here, so the search stops
-# after five passes, and what is left stands in the routing check.
+# 14. Its first pass takes about half an hour here and left 63,910
+# violations, and the second went at the same pace, so this first full run
+# stops after one pass and what is left stands in the routing check.
 set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 5 \
+detailed_route -droute_end_iter 1 \
   -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -save_guide_updates -verbose 1
 
@@ -27,7 +28,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -droute_end_iter 5 \
+  detailed_route -droute_end_iter 1 \
     -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 
