@@ -1,6 +1,8 @@
 # Full sign-off
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/ptu
+# --record renews runs/signoff.csv from this run (CI cannot record)
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 STEP_DIR := $(BUILD)/signoff_steps
 
@@ -22,4 +24,4 @@ step-%:
 	@cat $(STEP_DIR)/$*.status
 
 signoff-run:
-	signoff run signoff/ptu.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/ptu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

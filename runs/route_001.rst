@@ -22,13 +22,29 @@ minutes, at a peak of 33 GB::
        elapsed time = 00:02:50, memory = 33462.13 (MB).
 
 The second pass went at the same pace, so five passes would have ended more
-than two hours after the start. That run was stopped too, and this first
-full run stops the router after its first pass, so that the full sign-off
-run could be made on a routed database. Every violation that the pass left
-stands in the routing check.
+than two hours after the start. That run was stopped too, and the route
+stage was given ``-droute_end_iter 1``.
 
-The routed database was written with 63,910 violations and no antenna
-violation (``check_antennas``: 0 nets, 0 pins)::
+Correction: the router counts its passes from 0, so ``-droute_end_iter 1``
+runs two of them. The route that wrote the database (started 07:28, log
+``build/pnr/7_route.log``) took 29.5 minutes for the first pass and 37.4
+for the second, at a peak of 37 GB, and wrote the database with 24,277
+violations, not 63,910::
+
+   [INFO DRT-0199]   Number of violations = 63910.
+   [INFO DRT-0267] cpu time = 06:16:47, elapsed time = 00:29:32, memory = 29436.38 (MB), peak = 32508.36 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 24277.
+   [INFO DRT-0267] cpu time = 08:00:30, elapsed time = 00:37:25, memory = 33416.00 (MB), peak = 37302.64 (MB)
+
+Of the router's 24,277, its report lists Lef58EolKeepOut (capped at 10,000
+in the report), Short 4,373, Metal Spacing 3,944, Lef58SpacingEndOfLine
+2,559 and Lef58CutSpacingTable 1,490, mostly on M2 to M4, and most of them
+in the bands within 40 um of the north and south edges, where the port
+pins lie. Every violation that the passes left stands in the routing check.
+
+The routed database had no antenna violation (``check_antennas``: 0 nets,
+0 pins)::
 
    [INFO ANT-0002] Found 0 net violations.
    antenna round 1: 0 nets over the ratio
@@ -40,14 +56,11 @@ The final stage then stopped in the filler step::
 
 It listed the RVT fillers only, and rows beside LVT and SLVT cells need
 their own. ``flow/final.tcl`` now lists the fillers of all three flavours,
-but the final stage, the GDS and the full sign-off run were not run again
-in this session.
+and the final stage, the GDS and the full sign-off run on this database
+are recorded in Sign-off 001.
 
 What failed or went unchecked
 -----------------------------
 
-- The router ran one pass of its search, and a routed database of this
-  size usually needs tens of them to converge. The violations were not
-  broken down by type or layer.
-- No timing, slew, power, DRC or LVS figure was taken on the routed
-  database, because the final stage stopped before writing it.
+- The router ran two passes of its search, and a routed database of this
+  size usually needs tens of them to converge.

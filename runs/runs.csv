@@ -7,4 +7,5 @@ cts_002,cts,-0.029,-0.186,-0.078,,,13548,cf672ca+,SRAM clock pins hung on the re
 grt_001,grt,0.005,,,0,,,f7375c5+,repair_timing -hold did not finish its first pass over 6249 endpoints in 70 minutes; stopped
 grt_002,grt,-0.018,-0.033,-0.088,0,,,f7375c5+,no hold repair; detailed route started and stopped at 60% of the first iteration (23 GB) to free memory
 grt_003,grt,-0.088,-1.637,-0.014,0,,,f7375c5+,hold repair by rounds (5253 cells); setup misses at SRAM write pins behind hold chains
-route_001,route,,,,,63910,,4f61611+,one router pass on 14 threads (33 min; 33 GB peak); 0 antenna violations; final stage stopped at DPL-0050 (RVT fillers only); no sign-off run
+route_001,route,,,,,24277,,5bbdca8,two router passes on 14 threads (29.5 and 37.4 min; 37 GB peak; 63910 after the first); 0 antenna violations; final stage stopped at DPL-0050 (RVT fillers only)
+signoff_001,signoff,-0.103,-3.087,-0.061,,27036,13992,5bbdca8+,first full sign-off run on Route 001: SIGNOFF FAIL; open routing (27036 markers) drc (1200 on 69 of 345 windows) lvs (1211 shorts) slack electrical; the rest passed but for stale pending rows; hold figure is shift-mode removal (func FF hold -0.018)

@@ -3,6 +3,10 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
+# The routed design has about 60,000 cells and a 180 MB GDS, so every
+# tool's time-out is stretched fourfold.
+patience = 4
+
 # The layout folder can be pointed at another build with -D pnr=FOLDER.
 [vars]
 pnr = "build/pnr"

@@ -8,47 +8,60 @@ translation-cache clients, and returns each batch's fence once every enabled
 client has acknowledged its epoch. The block, `ptu`, is one flat partition in
 ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 12 SRAM macros.
 
-![Placed layout](runs/ptu_placed.png)
+![Routed layout](runs/ptu_routed.png)
+
+The routed layout of Sign-off 001 (`make picture-routed`); the placed
+layout is in `runs/ptu_placed.png`.
 
 ## Status
 
-The design is not signed off, and no whole `signoff run` has been made on
-it yet. The RTL is frozen (see below). The full design has been taken
-through scan stitching, clock tree, hold repair and one pass of detailed
-routing. The final stage then stopped in its filler step (DPL-0050, RVT
-fillers only), so no final database, GDS or full sign-off run exists.
-`flow/final.tcl` now lists the fillers of every flavour, but it has not
-been run again. `signoff/pending` says for each check what was measured
-instead.
+The design is not signed off. One whole `make signoff` has been run on the
+routed design (runs/, Sign-off 001): `signoff run` in both modes at SS, TT
+and FF on extracted parasitics, with the scan shift and reset simulations,
+the chain check and the own layout checks beside it. Its verdict was
+SIGNOFF FAIL. Five checks are open: routing, drc, lvs, slack and
+electrical. Every other check passed all its items but one, `pending/*`,
+which failed because the pending list still held rows from before the
+final stage had run; those rows are now removed. The own clock-tree slew
+check fails too. `signoff/pending` lists each miss with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| PTE writes per cycle, workload | at least 0.99 | 0.999 | bench `workload` |
-| Invalidations per cycle, workload | at least 0.99 | 0.991 | bench `workload` |
-| Last acknowledgment to completion | at most 8 cycles | 6 cycles | bench `latency` |
-| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass | CI at 9e8f57a |
-| Cells | ceiling 100,000 | 78,682 synthesized | signoff `size` on the global route |
-| Core and die outline | 1.6:1 at 50% | core 221.940 x 138.780 um, die 224.100 x 140.940 um, 50.0% | Placement 003, floorplan check |
-| Setup at SS, placed, ideal clocks | | -1 ps | Placement 003 |
-| Port-register spread, `clk_core`, SS | at most 55.5 ps | 31.6 ps (placement parasitics) | Clock tree 002 |
-| Clock-pin slew at flops and SRAMs, SS | | 48.9 ps | Clock tree 002 |
-| Clock-tree slew at buffer inputs, SS | 120 ps | 134.1 ps, 12 pins over | own checks on Clock tree 002 |
-| Setup, SS and FF, global route | 0 | -88 ps (TNS -1.6 ns) | Global route 003 |
-| Hold, SS and FF, global route | 0 | -14 ps | Global route 003 |
+| PTE writes per cycle, workload | at least 0.99 | 0.999 | Sign-off 001, `bench` |
+| Invalidations per cycle, workload | at least 0.99 | 0.991 | Sign-off 001, `bench` |
+| Last acknowledgment to completion | at most 8 cycles | 6 cycles | Sign-off 001, `bench` |
+| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass | Sign-off 001 |
+| Cells | ceiling 100,000 | 78,682 synthesized | Sign-off 001, `size` |
+| Core and die outline | 1.6:1 at 50% | core 221.940 x 138.780 um, die 224.100 x 140.940 um | floorplan check; Sign-off 001 (core 30,800.8 um2, die 31,584.7 um2) |
+| Cell area, utilization | 50% at the start | 13,991.9 um2; 61.7% of the core, 54.3% of the area free of macros | Sign-off 001, own checks |
+| Setup, func, SS / TT / FF | 0 | -102.6 ps (103 endpoints, TNS -3.087 ns) / +76.1 ps / +158.3 ps | Sign-off 001, `slack` |
+| Output setup, func, SS | 0 | -69.7 ps (5 endpoints) | Sign-off 001, `slack` |
+| Hold, func, SS / TT / FF | 0 | +12.4 ps / +4.1 ps / -17.9 ps (27 SRAM write-data pins) | Sign-off 001, `slack` |
+| Removal of `rst_core_n`, shift, SS | 0 | -61.3 ps | Sign-off 001, `slack` |
+| Setup, shift, SS | 0 | +961.9 ps | Sign-off 001, `slack` |
+| Slew, SS / TT / FF | 120 ps | 324 / 32 / 20 pins over, worst 249.4 ps | Sign-off 001, `electrical` |
+| Port-register spread, `clk_core`, func, SS | at most 55.6 ps | 42.4 ps | Sign-off 001, own checks |
+| Clock-tree slew, SS / FF | 120 ps | 164.0 ps (32 pins) / 158.6 ps (20 pins) | Sign-off 001, own checks |
+| SLVT share of cells | at most 25% | 10.85% | Sign-off 001, own checks |
+| Hold cells, area | under 8% | 2.84% (5,253 cells) | Sign-off 001, own checks |
 | Global route overflow | none | 0 | Global route 003 |
-| Detailed route violations | none | 63,910 after one pass | Route 001 |
-| Antenna violations | none | 0 (check_antennas) | Route 001 |
-| SLVT share of cells | at most 25% | 11.2% | own checks on Clock tree 002 |
-| Hold cells, area | under 8% | not measured on the routed database (5,253 cells added) | Global route 003 |
-| Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass on the globally routed netlist | signoff `--only` runs |
-| Scan shift, reset four-state | pass | pass on the stitched placed netlist | own scripts |
-| Timing, power, IR drop, DRC, LVS at sign-off | pass | not run | none |
+| Router violations | none | 24,277 after two passes | Route 001 |
+| Routing markers | none | 27,036, 3,992 of them shorts | Sign-off 001, `routing` |
+| DRC | none | 1,200 markers in 14 rules on 69 of 345 windows | Sign-off 001, `drc` |
+| LVS | clean | 1,211 shorts | Sign-off 001, `lvs` |
+| Antennas | none | pass | Sign-off 001, `antenna` |
+| Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass | Sign-off 001 |
+| Power on the workload, TT | | 97.06 mW (SRAMs 75.2 mW) | Sign-off 001, `power` |
+| IR drop, VDD / VSS | at most 3% | 2.88% / 2.81% | Sign-off 001, `ir` |
+| Scan shift, 16 chains | pass | pass | Sign-off 001, `make scan-sim` |
+| Reset four-state | pass | pass | Sign-off 001, `make reset-sim` |
 
-The figures come from commit 4f61611 with the working changes of this
-commit, on 8 threads (detailed routing on 14). Runs are recorded in runs/
-and `runs/runs.csv`. Figures before the detailed route use estimated
-parasitics, and every SRAM figure rests on the macros' typical-only models,
-so those are estimates.
+The figures come from Sign-off 001, made on the layout of commit 5bbdca8
+with the changes of the commit that records it (fillers of every flavour,
+`patience = 4`); the layout stages ran on 8 threads and detailed routing on
+14. Runs are recorded in runs/ and `runs/runs.csv`, and the sign-off
+figures in `runs/signoff.csv`. Every SRAM figure rests on the macros'
+typical-only models, so those are estimates.
 
 ## What is closed and what is open
 
@@ -69,29 +82,35 @@ Closed:
   copy of the global placement) and on the final database, and
   `make scan-sim` shifts through every chain of the final netlist.
 - Clock tree: the SRAM clock pins hang on the register tree, and the gated
-  branches are balanced, so the port registers spread 31.6 ps about their
-  mean at SS against 55.5 ps (runs/, Clock tree 002).
-- Hold repair by rounds, routing on M2 to M7, fill, GDS, and `make signoff`.
-- The clock-domain crossings are listed with their schemes in
-  `signoff/ptu.toml`.
+  branches are balanced; the port registers spread 42.4 ps about their mean
+  at SS against 55.6 ps on the routed design.
+- Hold repair by rounds, routing on M2 to M7, fill, GDS, and `make signoff`
+  with a whole sign-off run.
+- Crossings, structure, equivalence, gate-level simulation, macros, grid,
+  antennas, power, IR drop, corners and parasitics pass on the routed
+  design.
 
 Open (signoff/pending lists each miss of the sign-off run with its figure):
 
-- No final database, GDS or whole sign-off run: the final stage stopped at
-  DPL-0050, and its fix has not been run.
-- Detailed routing ran one pass and left 63,910 violations. A clean route
-  needs many more passes, about half an hour each on 14 threads.
-- Setup misses by 88 ps at SS after global route, at SRAM write-data pins
-  behind hold chains that cost more than the repair assumed (206 ps
-  against 135 ps). Hold misses by 14 ps.
-- Clock nets from branch buffers to up to 18 leaf buffers over 75 um read
-  up to 134 ps at SS, over the 120 ps limit. Splitting them in the tree
-  stage is the planned fix; a first trial raised the port-register spread to
-  50.7 ps and was not kept.
+- Detailed routing stopped after two passes with 24,277 violations, which
+  sign-off reads as 27,036 routing markers, 1,200 DRC markers and 1,211 LVS
+  shorts. A clean route needs many more passes, about half an hour each on
+  14 threads at up to 37 GB.
+- Setup misses by 102.6 ps at SS (103 endpoints), and outputs by 69.7 ps.
+  Hold misses by 17.9 ps at FF at SRAM write-data pins.
+- Removal of `rst_core_n` at the core reset synchronizer misses by 61.3 ps
+  at SS in shift mode only; its cause has not been read yet.
+- Slew: 324 pins over 120 ps at SS, mostly long scan and hold-chain nets,
+  and clock nets from branch buffers to up to 18 leaf buffers (164.0 ps at
+  SS, 158.6 ps at FF). Splitting those nets in the tree stage is the
+  planned fix; a first trial raised the port-register spread to 50.7 ps and
+  was not kept.
 - `repair_timing -hold` did not finish a pass at this size, so the flow
   uses its own hold repair (`flow/hold_fix.tcl`).
 - The scan-in and scan-out ports are timed against both clocks, so the APB
   chain's scan-in path has 0 ps of slack against `clk_core` in func mode.
+- The DRC deck ran on 69 of the die's 345 windows, as `signoff` chooses;
+  the other windows were not checked.
 - The block is about 1.6 times the planned 50,000 cells (EPOCHS = 32).
 - Two mutants survive; each needs an epoch sent count above 128, which the
   128-range limit makes unreachable.
@@ -122,7 +141,7 @@ Debian's `python3-pytest`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the reference model tests, synthesis through global placement, the early sign-off on the placed database, the floorplan check, and the chain check on a stitched copy of the global placement; `.ci/run` installs the packages and calls it |
-| `make signoff` | rebuilds the design to GDS and runs `signoff run signoff/ptu.toml`, the scan shift and reset simulations, the own layout checks and the chain check; each step's result goes to `build/signoff_steps.txt` |
+| `make signoff` | rebuilds the design to GDS and runs `signoff run signoff/ptu.toml`, the scan shift and reset simulations, the own layout checks and the chain check; each step's log and exit status go to `build/signoff_steps/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make synth` | synthesis to `build/synth/ptu.v` |
 | `make floorplan`, `make place` | floorplan, scan flops and placement, databases in `build/pnr/` |
 | `make stitch`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the one before |
@@ -132,8 +151,7 @@ Debian's `python3-pytest`.
 
 Each stage reruns when the content of its inputs changes, not their dates.
 The layout stages use 8 threads and detailed routing 14, and their results
-depend on those counts. A run to GDS needs about 25 GB of memory, most of it
-in detailed routing.
+depend on those counts. A run to GDS needs up to 37 GB of memory, in detailed routing.
 
 ## Contents
 
