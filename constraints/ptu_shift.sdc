@@ -61,3 +61,13 @@ set_output_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_out]
 # so hold between the clocks is not checked.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+
+# The reset ports reach the clear pins of the two reset synchronizers in this
+# mode too. Their release there needs no removal check: a late release at the
+# first stage can only delay the second stage's release by a cycle, and the
+# second stage takes the first stage's cleared output on the edge it meets,
+# so it releases cleanly (see ptu_reset_sync). The func mode drops the same
+# checks. The bypassed reset that test_mode hands to the rest of the block
+# keeps its hold checks.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_rst_core_sync.meta_reg/RESETN u_rst_core_sync.released_reg/RESETN}]
+set_false_path -hold -from [get_ports rst_apb_n] -to [get_pins {u_rst_apb_sync.meta_reg/RESETN u_rst_apb_sync.released_reg/RESETN}]
