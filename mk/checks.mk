@@ -3,7 +3,7 @@
 CHECK_DB ?= $(BUILD)/pnr/6_final.odb
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
-CHECK_SESSIONS := ss_func ss_shift ff_func ff_shift
+CHECK_SESSIONS := ss_func ss_shift tt_func tt_shift ff_func ff_shift
 
 .PHONY: own-checks
 

@@ -11,8 +11,8 @@ foreach name {OWN_CHECK_CORNER OWN_CHECK_MODE} {
 }
 set corner $::env(OWN_CHECK_CORNER)
 set mode $::env(OWN_CHECK_MODE)
-if {$corner ni {ss ff} || $mode ni {func shift}} {
-  puts "FAIL: corner $corner or mode $mode is not one of ss, ff and func, shift"
+if {$corner ni {ss tt ff} || $mode ni {func shift}} {
+  puts "FAIL: corner $corner or mode $mode is not one of ss, tt, ff and func, shift"
   exit 1
 }
 set session ${corner}_$mode
@@ -45,7 +45,7 @@ switch $parasitics {
 }
 
 # Keep the session's files apart
-# The fast corner writes renamed Liberty copies into PNR_DIR, so each session
+# The typical and fast corners write renamed Liberty copies into PNR_DIR, so each session
 # gets a folder of its own and never touches the flow's.
 set ::env(PNR_DIR) [file join $check_dir $session]
 set ::env(PNR_SDC) [file join $project_dir constraints ptu_$mode.sdc]
