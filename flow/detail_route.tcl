@@ -8,9 +8,10 @@ file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
 # The router's result follows its thread count, which is therefore fixed at
-# 14. Its first pass takes about half an hour here and left 63,910
-# violations, and the second went at the same pace, so this first full run
-# stops after one pass and what is left stands in the routing check.
+# 14. It counts its passes from 0, so -droute_end_iter 1 runs two: here they
+# took about half an hour each and left 24,277 violations. A second run of
+# the router on this wiring did not lower that count (runs/, Route 002), so
+# more passes have to be made here, in this one run.
 set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 1 \
