@@ -9,3 +9,5 @@ grt_002,grt,-0.018,-0.033,-0.088,0,,,f7375c5+,no hold repair; detailed route sta
 grt_003,grt,-0.088,-1.637,-0.014,0,,,f7375c5+,hold repair by rounds (5253 cells); setup misses at SRAM write pins behind hold chains
 route_001,route,,,,,24277,,5bbdca8,two router passes on 14 threads (29.5 and 37.4 min; 37 GB peak; 63910 after the first); 0 antenna violations; final stage stopped at DPL-0050 (RVT fillers only)
 signoff_001,signoff,-0.103,-3.087,-0.061,,27036,13992,5bbdca8+,first full sign-off run on Route 001: SIGNOFF FAIL; open routing (27036 markers) drc (1200 on 69 of 345 windows) lvs (1211 shorts) slack electrical; the rest passed but for stale pending rows; hold figure is shift-mode removal (func FF hold -0.018)
+route_002,route,,,,,24460,,ac31b6a+,second router run on the Route 001 database: two passes (23 and 26 min) left 24460 violations; stopped; the router does not resume on routed wiring
+signoff_002,signoff (slack and electrical),-0.103,-3.087,-0.018,,,,ac31b6a+,shift SDC drops removal from each reset port to its own synchronizer clear pins; removal misses gone; the rest as Sign-off 001

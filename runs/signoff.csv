@@ -12,7 +12,7 @@ ptu,core_area_um2,30800.8
 ptu,die_area_um2,31584.7
 ptu,excepted_endpoints,436
 ptu,exceptions,15
-ptu,hold_slack_ns,-0.061334
+ptu,hold_slack_ns,-0.017889
 ptu,max_delays_ns,11.111
 ptu,period_ns,1.111
 ptu,power_mw,97.0596

@@ -78,3 +78,32 @@ What decided what
   functional mode does not show it. Its cause was not yet read.
 - The electrical misses are of two kinds: long scan and hold-chain nets at
   SS, and one clock branch net at every corner.
+
+Sign-off 002: slack and electrical after the shift-mode reset constraint
+------------------------------------------------------------------------
+
+The shift SDC had no counterpart to the functional SDC's hold exception on
+the reset ports, so the release of ``rst_core_n`` at the clear pins of the
+core reset synchronizer was checked for removal with a zero input delay.
+``constraints/ptu_shift.sdc`` now drops the hold and removal checks from
+each reset port to the two clear pins of its own synchronizer only, with
+the argument beside it; the bypassed reset that ``test_mode`` hands to the
+rest of the block keeps its checks.
+
+``signoff run signoff/ptu.toml --only slack,electrical`` on the same
+database (787 s)::
+
+   OPEN  slack        38 of 42 items passed, 787 s
+   figures: period_ns=1.111 setup_slack_ns=-0.10263 hold_slack_ns=-0.017889
+   SIGNOFF PARTIAL ptu (not signed off): 0 passed; open: slack, electrical
+
+The three removal items are gone; setup, output setup and the FF hold
+misses are as in Sign-off 001, and so is every electrical figure. The worst
+hold is now -17.9 ps at FF. A second ``--only slack --record`` run
+renewed the hold figure in ``runs/signoff.csv`` (-17.9 ps); its other
+figures are those of Sign-off 001.
+
+The own checks now run at TT too (``make own-checks``, six sessions, on the
+same database): port-register spread 38.1 ps in func at TT, insertion
+306.0 ps, clock-tree slew 156.2 ps on 23 pins; every other item as at SS
+and FF.

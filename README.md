@@ -24,6 +24,11 @@ electrical. Every other check passed all its items but one, `pending/*`,
 which failed because the pending list still held rows from before the
 final stage had run; those rows are now removed. The own clock-tree slew
 check fails too. `signoff/pending` lists each miss with its figure.
+The run reused the stage databases of `build/` whose inputs' content was
+unchanged (the stages rebuild on content, not dates); only the final stage,
+the GDS and the checks ran anew. A later `signoff run --only
+slack,electrical` with the corrected shift-mode reset constraint (runs/,
+Sign-off 002) cleared the removal misses.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,15 +42,16 @@ check fails too. `signoff/pending` lists each miss with its figure.
 | Setup, func, SS / TT / FF | 0 | -102.6 ps (103 endpoints, TNS -3.087 ns) / +76.1 ps / +158.3 ps | Sign-off 001, `slack` |
 | Output setup, func, SS | 0 | -69.7 ps (5 endpoints) | Sign-off 001, `slack` |
 | Hold, func, SS / TT / FF | 0 | +12.4 ps / +4.1 ps / -17.9 ps (27 SRAM write-data pins) | Sign-off 001, `slack` |
-| Removal of `rst_core_n`, shift, SS | 0 | -61.3 ps | Sign-off 001, `slack` |
+| Removal of `rst_core_n`, shift, SS | 0 | -61.3 ps; no check after the shift SDC's reset exception | Sign-off 001; Sign-off 002 |
 | Setup, shift, SS | 0 | +961.9 ps | Sign-off 001, `slack` |
 | Slew, SS / TT / FF | 120 ps | 324 / 32 / 20 pins over, worst 249.4 ps | Sign-off 001, `electrical` |
-| Port-register spread, `clk_core`, func, SS | at most 55.6 ps | 42.4 ps | Sign-off 001, own checks |
-| Clock-tree slew, SS / FF | 120 ps | 164.0 ps (32 pins) / 158.6 ps (20 pins) | Sign-off 001, own checks |
+| Port-register spread, `clk_core`, func, SS / TT / FF | at most 55.6 ps | 42.4 ps / 38.1 ps / 35.0 ps | Sign-off 001, own checks (TT: own checks of Sign-off 002) |
+| Insertion at the port registers, `clk_core`, func, SS / TT | information | 424.9 ps / 306.0 ps (means) | Sign-off 001; own checks of Sign-off 002 |
+| Clock-tree slew, SS / TT / FF | 120 ps | 164.0 ps (32 pins) / 156.2 ps (23 pins) / 158.6 ps (20 pins) | Sign-off 001, own checks (TT: own checks of Sign-off 002) |
 | SLVT share of cells | at most 25% | 10.85% | Sign-off 001, own checks |
 | Hold cells, area | under 8% | 2.84% (5,253 cells) | Sign-off 001, own checks |
 | Global route overflow | none | 0 | Global route 003 |
-| Router violations | none | 24,277 after two passes | Route 001 |
+| Router violations | none | 24,277 after two passes; a second run on that wiring left 24,460 | Route 001, Route 002 |
 | Routing markers | none | 27,036, 3,992 of them shorts | Sign-off 001, `routing` |
 | DRC | none | 1,200 markers in 14 rules on 69 of 345 windows | Sign-off 001, `drc` |
 | LVS | clean | 1,211 shorts | Sign-off 001, `lvs` |
@@ -58,7 +64,8 @@ check fails too. `signoff/pending` lists each miss with its figure.
 
 The figures come from Sign-off 001, made on the layout of commit 5bbdca8
 with the changes of the commit that records it (fillers of every flavour,
-`patience = 4`); the layout stages ran on 8 threads and detailed routing on
+`patience = 4`), and from Sign-off 002 on the same layout (the shift-mode
+reset exception, and the own checks at TT added); the layout stages ran on 8 threads and detailed routing on
 14. Runs are recorded in runs/ and `runs/runs.csv`, and the sign-off
 figures in `runs/signoff.csv`. Every SRAM figure rests on the macros'
 typical-only models, so those are estimates.
@@ -95,11 +102,13 @@ Open (signoff/pending lists each miss of the sign-off run with its figure):
 - Detailed routing stopped after two passes with 24,277 violations, which
   sign-off reads as 27,036 routing markers, 1,200 DRC markers and 1,211 LVS
   shorts. A clean route needs many more passes, about half an hour each on
-  14 threads at up to 37 GB.
+  14 threads at up to 37 GB, and they have to run in the route stage: a
+  second router run on the routed database did not lower the count
+  (Route 002). The violations lie mostly in the bands along the north and
+  south edges, where the cells fill 71% and 80% of the band against 25 to
+  47% between the SRAM rows; spreading those cells is the next change.
 - Setup misses by 102.6 ps at SS (103 endpoints), and outputs by 69.7 ps.
   Hold misses by 17.9 ps at FF at SRAM write-data pins.
-- Removal of `rst_core_n` at the core reset synchronizer misses by 61.3 ps
-  at SS in shift mode only; its cause has not been read yet.
 - Slew: 324 pins over 120 ps at SS, mostly long scan and hold-chain nets,
   and clock nets from branch buffers to up to 18 leaf buffers (164.0 ps at
   SS, 158.6 ps at FF). Splitting those nets in the tree stage is the
