@@ -55,7 +55,7 @@ Sign-off 002) cleared the removal misses.
 | Routing markers | none | 27,036, 3,992 of them shorts | Sign-off 001, `routing` |
 | DRC | none | 1,200 markers in 14 rules on 69 of 345 windows | Sign-off 001, `drc` |
 | LVS | clean | 1,211 shorts | Sign-off 001, `lvs` |
-| Antennas | none | pass | Sign-off 001, `antenna` |
+| Antennas | none | passes with a note that the kit has no antenna rules; `check_antennas` found 0 nets | Sign-off 001, `antenna`; Route 001 |
 | Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass | Sign-off 001 |
 | Power on the workload, TT | | 97.06 mW (SRAMs 75.2 mW) | Sign-off 001, `power` |
 | IR drop, VDD / VSS | at most 3% | 2.88% / 2.81% | Sign-off 001, `ir` |
