@@ -10,8 +10,8 @@ ptu,bench_pte_writes_per_cycle,0.999
 ptu,cell_area_um2,13991.9
 ptu,core_area_um2,30800.8
 ptu,die_area_um2,31584.7
-ptu,excepted_endpoints,436
-ptu,exceptions,15
+ptu,excepted_endpoints,440
+ptu,exceptions,17
 ptu,hold_slack_ns,-0.017889
 ptu,max_delays_ns,11.111
 ptu,period_ns,1.111

@@ -100,8 +100,10 @@ database (787 s)::
 The three removal items are gone; setup, output setup and the FF hold
 misses are as in Sign-off 001, and so is every electrical figure. The worst
 hold is now -17.9 ps at FF. A second ``--only slack --record`` run
-renewed the hold figure in ``runs/signoff.csv`` (-17.9 ps); its other
-figures are those of Sign-off 001.
+renewed the hold figure in ``runs/signoff.csv`` (-17.9 ps), and a
+``--only exceptions,constrained --record`` run (1,871 s, both checks pass)
+renewed the exception counts (17 exceptions, 440 excepted endpoints,
+against 15 and 436); the other figures are those of Sign-off 001.
 
 The own checks now run at TT too (``make own-checks``, six sessions, on the
 same database): port-register spread 38.1 ps in func at TT, insertion
