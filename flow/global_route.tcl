@@ -20,7 +20,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold_rounds 10.0 3 {estimate_parasitics -placement}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after hold repair" $legal_log
 
@@ -54,7 +54,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_hold_rounds 5.0 2 {estimate_parasitics -global_routing}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after routed repair" $legal_log
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
@@ -62,7 +62,7 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 # Repair antennas on the global routes
 # The diodes go in now, so that detailed routing sees them.
 repair_antennas -iterations 5 -ratio_margin 20
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after antenna repair" $legal_log
 

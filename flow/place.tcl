@@ -13,7 +13,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Legalize into the fences
-detailed_placement
+legalize
 
 # Repair slew, capacitance and fanout
 # The 25% margin aims at 90 ps against the 120 ps limit, which is the later
@@ -33,7 +33,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The default reach (500 sites, 100 rows) is kept. This release reads
 # -max_displacement in microns, and a die-wide search left the endcaps off
 # their rows (DPL-0004).
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement" $legal_log
 
@@ -42,7 +42,7 @@ estimate_parasitics -placement
 puts [format "legalized: setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -repair_tns 100
-  detailed_placement
+  legalize
   tee -variable legal_log [list check_placement -verbose]
   require_clean "check_placement after timing repair" $legal_log
 
@@ -51,7 +51,7 @@ if {[sta::worst_slack -max] < 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 25
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  detailed_placement
+  legalize
   tee -variable legal_log [list check_placement -verbose]
   require_clean "check_placement after the second repair" $legal_log
 }

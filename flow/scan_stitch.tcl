@@ -180,7 +180,7 @@ if {$looped > 0} {
 # Legalize the port buffers
 # A globally placed database, as CI stitches it, is left unlegalized.
 if {![info exists ::env(STITCH_DB)]} {
-  detailed_placement
+  legalize
   tee -variable legal_log [list check_placement -verbose]
   require_clean "check_placement after stitching" $legal_log
 }
