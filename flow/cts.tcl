@@ -85,8 +85,11 @@ estimate_parasitics -placement
 puts [format "tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 source $project_dir/scripts/clock_report.tcl
+for {set round 1} {$round <= 2} {incr round} {
+  puts "split: round $round, [split_slow_tree_nets 80.0] branch nets over 80 ps split"
+}
 balance_gated_branches 4
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after the tree" $legal_log
 
@@ -109,7 +112,7 @@ close $file
 
 # Repair setup
 repair_timing -setup
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after timing repair" $legal_log
 
@@ -120,7 +123,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
+legalize
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after the second repair" $legal_log
 
