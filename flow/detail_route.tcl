@@ -8,13 +8,12 @@ file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
 # The router's result follows its thread count, which is therefore fixed at
-# 14. It counts its passes from 0, so -droute_end_iter 1 runs two: here they
-# took about half an hour each and left 24,277 violations. A second run of
-# the router on this wiring did not lower that count (runs/, Route 002), so
-# more passes have to be made here, in this one run.
+# 14. It counts its passes from 0 and stops early once it is clean. A second
+# run of the router on routed wiring does not go on from where the first
+# stopped (runs/, Route 002), so every pass is made here, in this one run.
 set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 1 \
+detailed_route -droute_end_iter 15 \
   -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -save_guide_updates -verbose 1
 
