@@ -1,6 +1,6 @@
 # PTU fill and final views
 
-set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 7_route.odb]
+set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 7_eco.odb]
 set corners ss
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 

@@ -3,12 +3,13 @@
 PNR_DIR ?= $(BUILD)/pnr
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: stitch cts grt route final gds
+.PHONY: stitch cts grt route eco final gds
 
 stitch: $(PNR_DIR)/4_1_scan.odb
 cts: $(PNR_DIR)/5_cts.odb
 grt: $(PNR_DIR)/6_grt.odb
 route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/7_eco.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
@@ -16,6 +17,8 @@ $(eval $(call content_stamp,pnr_stitch,flow/setup.tcl flow/scan_stitch.tcl $(PNR
 $(eval $(call content_stamp,pnr_cts,flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_grt,flow/setup.tcl flow/global_route.tcl flow/hold_fix.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_route,flow/setup.tcl flow/detail_route.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_extract,flow/setup.tcl flow/route_extract.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_eco,flow/setup.tcl flow/eco.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_final,flow/setup.tcl flow/final.tcl $(PNR_SDC)))
 
 $(PNR_DIR)/4_1_scan.odb: $(PNR_DIR)/4_place.odb $(BUILD)/stamps/pnr_stitch.sha
@@ -30,7 +33,13 @@ $(PNR_DIR)/6_grt.odb: $(PNR_DIR)/5_cts.odb $(BUILD)/stamps/pnr_grt.sha
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_grt.odb $(BUILD)/stamps/pnr_route.sha
 	$(OPENROAD) -log $(PNR_DIR)/7_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_final.sha
+$(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_extract.sha
+	$(OPENROAD) -log $(PNR_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(BUILD)/stamps/pnr_eco.sha
+	$(OPENROAD) -log $(PNR_DIR)/7_eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/7_eco.odb $(BUILD)/stamps/pnr_final.sha
 	$(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl || { rm -f $@; exit 1; }
 
 # Stream the layout with KLayout
