@@ -8,12 +8,14 @@ file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
 # The router's result follows its thread count, which is therefore fixed at
-# 14. It counts its passes from 0 and stops early once it is clean. A second
-# run of the router on routed wiring does not go on from where the first
-# stopped (runs/, Route 002), so every pass is made here, in this one run.
+# 14. It counts its passes from 0, so -droute_end_iter 1 runs two, which at
+# about half an hour each is what a working session can hold beside the
+# later stages and a sign-off run. A second run of the router on routed
+# wiring does not go on from where the first stopped (runs/, Route 002).
+# The violations are written after every pass, to show where they remain.
 set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 15 \
+detailed_route -droute_end_iter 1 -drc_report_iter_step 1 \
   -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -save_guide_updates -verbose 1
 
