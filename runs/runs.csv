@@ -11,3 +11,7 @@ route_001,route,,,,,24277,,5bbdca8,two router passes on 14 threads (29.5 and 37.
 signoff_001,signoff,-0.103,-3.087,-0.061,,27036,13992,5bbdca8+,first full sign-off run on Route 001: SIGNOFF FAIL; open routing (27036 markers) drc (1200 on 69 of 345 windows) lvs (1211 shorts) slack electrical; the rest passed but for stale pending rows; hold figure is shift-mode removal (func FF hold -0.018)
 route_002,route,,,,,24460,,ac31b6a+,second router run on the Route 001 database: two passes (23 and 26 min) left 24460 violations; stopped; the router does not resume on routed wiring
 signoff_002,signoff (slack and electrical),-0.103,-3.087,-0.018,,,,ac31b6a+,shift SDC drops removal from each reset port to its own synchronizer clear pins; removal misses gone; the rest as Sign-off 001
+place_004,place,0.001,0.000,0.027,0,,12821,1c10d6d,whole port bands fenced with the cells placed in them; no pile-up at the fence edge; edge rows 98% at y 2-4 um; ideal clocks
+cts_003,cts,-0.026,-0.026,-0.067,,,13584,f0136cc,slow branch nets split by driver copies (14+23); 8 tree pins over 120 ps (worst 126.2 ps); port-register spread 27.3 ps
+grt_004,grt,-0.055,-0.418,-0.013,0,,,f0136cc,20 min stage; 4358 hold cells; setup misses at bank SRAM write data (carry chain plus hold chain); 16 slew violators all clock-tree inputs (137.4 ps)
+route_003,route,,,,,56758,,624352d,up to sixteen passes; 56758 after the first pass (34 min); 24527 at 80% of the second; stopped for session time; nothing written

@@ -153,7 +153,7 @@ Debian's `python3-pytest`.
 | `make signoff` | rebuilds the design to GDS and runs `signoff run signoff/ptu.toml`, the scan shift and reset simulations, the own layout checks and the chain check; each step's log and exit status go to `build/signoff_steps/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make synth` | synthesis to `build/synth/ptu.v` |
 | `make floorplan`, `make place` | floorplan, scan flops and placement, databases in `build/pnr/` |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the one before |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the one before; `make eco` extracts the routed database and swaps threshold flavours on failing paths |
 | `make check-floorplan`, `make check-chains` | the floorplan and scan targets, and the chains of the final database |
 | `make scan-sim`, `make reset-sim`, `make own-checks` | the project's own checks on the final netlist and database |
 | `make model` | runs the two Murphi protocol models (outside CI) |
