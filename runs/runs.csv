@@ -15,3 +15,6 @@ place_004,place,0.001,0.000,0.027,0,,12821,1c10d6d,whole port bands fenced with 
 cts_003,cts,-0.026,-0.026,-0.067,,,13584,f0136cc,slow branch nets split by driver copies (14+23); 8 tree pins over 120 ps (worst 126.2 ps); port-register spread 27.3 ps
 grt_004,grt,-0.055,-0.418,-0.013,0,,,f0136cc,20 min stage; 4358 hold cells; setup misses at bank SRAM write data (carry chain plus hold chain); 16 slew violators all clock-tree inputs (137.4 ps)
 route_003,route,,,,,56758,,624352d,up to sixteen passes; 56758 after the first pass (34 min); 24527 at 80% of the second; stopped for session time; nothing written
+route_003b,route,,,,,16337,,3d03b0e,two passes on Global route 004 (34.4 and 41.9 min; 36 GB peak); 56758 after the first; 0 antenna violations; edge rows now hold most violations
+eco_001,eco,0.004,0.000,-0.011,,,,4121804,137 cells swapped to SLVT on 15 failing setup endpoints; 2 hold misses at FF left (RVT already); extracted parasitics
+signoff_003,signoff,0.004,0.000,-0.020,,15083,13918,3d03b0e,SIGNOFF OPEN: open routing (15083 markers) drc (666 on 69 of 345 windows) lvs (989 shorts) slack (hold only) electrical (7 clock pins at SS); setup met at every corner

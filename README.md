@@ -10,65 +10,57 @@ ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 12 SRAM macros.
 
 ![Routed layout](runs/ptu_routed.png)
 
-The routed layout of Sign-off 001 (`make picture-routed`); the placed
+The routed layout of Sign-off 003 (`make picture-routed`); the placed
 layout is in `runs/ptu_placed.png`.
 
 ## Status
 
-The design is not signed off. One whole `make signoff` has been run on the
-routed design (runs/, Sign-off 001): `signoff run` in both modes at SS, TT
-and FF on extracted parasitics, with the scan shift and reset simulations,
-the chain check and the own layout checks beside it. Its verdict was
-SIGNOFF FAIL. Five checks are open: routing, drc, lvs, slack and
-electrical. Every other check passed all its items but one, `pending/*`,
-which failed because the pending list still held rows from before the
-final stage had run; those rows are now removed. The own clock-tree slew
-check fails too. `signoff/pending` lists each miss with its figure.
-The run reused the stage databases of `build/` whose inputs' content was
-unchanged (the stages rebuild on content, not dates); only the final stage,
-the GDS and the checks ran anew. A later `signoff run --only
-slack,electrical` with the corrected shift-mode reset constraint (runs/,
-Sign-off 002) cleared the removal misses.
+The design is not signed off. The latest whole `make signoff` (runs/,
+Sign-off 003) ran on the layout of commit 3d03b0e, with the port bands
+fenced whole, the slow clock branch nets split, two router passes and the
+threshold-swap ECO. It ran `signoff run` in both modes at SS, TT and FF on
+extracted parasitics, with the scan shift and reset simulations, the chain
+check and the own layout checks beside it. Its verdict was SIGNOFF FAIL.
+Five checks are open: routing, drc, lvs, slack (hold only; setup now passes
+at every corner) and electrical (7 clock-tree pins at SS). The own
+clock-tree slew check fails at SS. `signoff/pending` lists each miss with
+its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| PTE writes per cycle, workload | at least 0.99 | 0.999 | Sign-off 001, `bench` |
-| Invalidations per cycle, workload | at least 0.99 | 0.991 | Sign-off 001, `bench` |
-| Last acknowledgment to completion | at most 8 cycles | 6 cycles | Sign-off 001, `bench` |
-| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass | Sign-off 001 |
-| Cells | ceiling 100,000 | 78,682 synthesized | Sign-off 001, `size` |
-| Core and die outline | 1.6:1 at 50% | core 221.940 x 138.780 um, die 224.100 x 140.940 um | floorplan check; Sign-off 001 (core 30,800.8 um2, die 31,584.7 um2) |
-| Cell area, utilization | 50% at the start | 13,991.9 um2; 61.7% of the core, 54.3% of the area free of macros | Sign-off 001, own checks |
-| Setup, func, SS / TT / FF | 0 | -102.6 ps (103 endpoints, TNS -3.087 ns) / +76.1 ps / +158.3 ps | Sign-off 001, `slack` |
-| Output setup, func, SS | 0 | -69.7 ps (5 endpoints) | Sign-off 001, `slack` |
-| Hold, func, SS / TT / FF | 0 | +12.4 ps / +4.1 ps / -17.9 ps (27 SRAM write-data pins) | Sign-off 001, `slack` |
-| Removal of `rst_core_n`, shift, SS | 0 | -61.3 ps; no check after the shift SDC's reset exception | Sign-off 001; Sign-off 002 |
-| Setup, shift, SS | 0 | +961.9 ps | Sign-off 001, `slack` |
-| Slew, SS / TT / FF | 120 ps | 324 / 32 / 20 pins over, worst 249.4 ps | Sign-off 001, `electrical` |
-| Port-register spread, `clk_core`, func, SS / TT / FF | at most 55.6 ps | 42.4 ps / 38.1 ps / 35.0 ps | Sign-off 001, own checks (TT: own checks of Sign-off 002) |
-| Insertion at the port registers, `clk_core`, func, SS / TT | information | 424.9 ps / 306.0 ps (means) | Sign-off 001; own checks of Sign-off 002 |
-| Clock-tree slew, SS / TT / FF | 120 ps | 164.0 ps (32 pins) / 156.2 ps (23 pins) / 158.6 ps (20 pins) | Sign-off 001, own checks (TT: own checks of Sign-off 002) |
-| SLVT share of cells | at most 25% | 10.85% | Sign-off 001, own checks |
-| Hold cells, area | under 8% | 2.84% (5,253 cells) | Sign-off 001, own checks |
-| Global route overflow | none | 0 | Global route 003 |
-| Router violations | none | 24,277 after two passes; a second run on that wiring left 24,460 | Route 001, Route 002 |
-| Routing markers | none | 27,036, 3,992 of them shorts | Sign-off 001, `routing` |
-| DRC | none | 1,200 markers in 14 rules on 69 of 345 windows | Sign-off 001, `drc` |
-| LVS | clean | 1,211 shorts | Sign-off 001, `lvs` |
-| Antennas | none | passes with a note that the kit has no antenna rules; `check_antennas` found 0 nets | Sign-off 001, `antenna`; Route 001 |
-| Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass | Sign-off 001 |
-| Power on the workload, TT | | 97.06 mW (SRAMs 75.2 mW) | Sign-off 001, `power` |
-| IR drop, VDD / VSS | at most 3% | 2.88% / 2.81% | Sign-off 001, `ir` |
-| Scan shift, 16 chains | pass | pass | Sign-off 001, `make scan-sim` |
-| Reset four-state | pass | pass | Sign-off 001, `make reset-sim` |
+| PTE writes per cycle, workload | at least 0.99 | 0.999 | Sign-off 003, `bench` |
+| Invalidations per cycle, workload | at least 0.99 | 0.991 | Sign-off 003, `bench` |
+| Last acknowledgment to completion | at most 8 cycles | 6 cycles | Sign-off 003, `bench` |
+| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass | Sign-off 003 |
+| Cells | ceiling 100,000 | 78,682 synthesized | Sign-off 003, `size` |
+| Core and die outline | 1.6:1 at 50% | core 221.940 x 138.780 um, die 224.100 x 140.940 um | floorplan check; Sign-off 003 |
+| Cell area, utilization | 50% at the start | 13,917.5 um2; 61.5% of the core, 54.0% of the area free of macros | Sign-off 003, own checks |
+| Setup, func, SS / TT / FF | 0 | +4.2 ps at SS, the worst of the three corners | Sign-off 003, `slack` |
+| Setup, shift, SS | 0 | met | Sign-off 003, `slack` |
+| Hold, func and shift, SS / TT / FF | 0 | -20.5 ps (78 endpoints) / -17.2 ps (146) / -18.5 ps (257) | Sign-off 003, `slack` |
+| Slew, SS / TT / FF | 120 ps | 7 / 0 / 0 pins over, worst 124.9 ps at a split clock buffer | Sign-off 003, `electrical` |
+| Port-register spread, `clk_core`, func, SS / TT / FF | at most 55.6 ps | 25.1 ps / 20.6 ps / 18.4 ps | Sign-off 003, own checks |
+| Insertion at the port registers, `clk_core`, func, SS / TT / FF | information | 403.4 ps / 292.1 ps / 229.9 ps (means) | Sign-off 003, own checks |
+| Clock-tree slew, SS / TT / FF | 120 ps | 124.9 ps (7 pins) / 114.4 ps / 114.3 ps | Sign-off 003, own checks |
+| SLVT share of cells | at most 25% | 11.03% | Sign-off 003, own checks |
+| Hold cells, area | under 8% | 2.28% (4,358 cells) | Sign-off 003, own checks |
+| Global route overflow | none | 0 | Global route 004 |
+| Router violations | none | 16,337 after two passes (24,277 in Route 001) | Route 003 |
+| Routing markers | none | 15,083, 2,293 of them shorts | Sign-off 003, `routing` |
+| DRC | none | 666 markers in 10 rules on 69 of 345 windows | Sign-off 003, `drc` |
+| LVS | clean | 989 shorts | Sign-off 003, `lvs` |
+| Antennas | none | passes with a note that the kit has no antenna rules; `check_antennas` found 0 nets | Sign-off 003, `antenna`; Route 003 |
+| Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass | Sign-off 003 |
+| Power on the workload, TT | | 96.82 mW | Sign-off 003, `power` |
+| IR drop, VDD / VSS | at most 3% | 2.88% / 2.81% | Sign-off 003, `ir` |
+| Scan shift, 16 chains | pass | pass | Sign-off 003, `make scan-sim` |
+| Reset four-state | pass | pass | Sign-off 003, `make reset-sim` |
 
-The figures come from Sign-off 001, made on the layout of commit 5bbdca8
-with the changes of the commit that records it (fillers of every flavour,
-`patience = 4`), and from Sign-off 002 on the same layout (the shift-mode
-reset exception, and the own checks at TT added); the layout stages ran on 8 threads and detailed routing on
-14. Runs are recorded in runs/ and `runs/runs.csv`, and the sign-off
-figures in `runs/signoff.csv`. Every SRAM figure rests on the macros'
-typical-only models, so those are estimates.
+The figures come from Sign-off 003, made on the layout of commit 3d03b0e;
+the layout stages ran on 8 threads and detailed routing on 14. Runs are
+recorded in runs/ and `runs/runs.csv`, and the sign-off figures in
+`runs/signoff.csv`. Every SRAM figure rests on the macros' typical-only
+models, so those are estimates.
 
 ## What is closed and what is open
 
@@ -88,9 +80,13 @@ Closed:
   first stage. `scripts/check_chains.tcl` traces them in CI (on a stitched
   copy of the global placement) and on the final database, and
   `make scan-sim` shifts through every chain of the final netlist.
-- Clock tree: the SRAM clock pins hang on the register tree, and the gated
-  branches are balanced; the port registers spread 42.4 ps about their mean
-  at SS against 55.6 ps on the routed design.
+- Clock tree: the SRAM clock pins hang on the register tree, the gated
+  branches are balanced, and slow branch nets are split by copies of their
+  driver; the port registers spread 25.1 ps about their mean at SS against
+  55.6 ps on the routed design.
+- Placement: each client's port band is fenced whole, with the cells that
+  global placement put in it, so no cells pile up at a fence edge.
+- Setup on the routed design, after the threshold-swap ECO stage.
 - Hold repair by rounds, routing on M2 to M7, fill, GDS, and `make signoff`
   with a whole sign-off run.
 - Crossings, structure, equivalence, gate-level simulation, macros, grid,
@@ -99,21 +95,23 @@ Closed:
 
 Open (signoff/pending lists each miss of the sign-off run with its figure):
 
-- Detailed routing stopped after two passes with 24,277 violations, which
-  sign-off reads as 27,036 routing markers, 1,200 DRC markers and 1,211 LVS
-  shorts. A clean route needs many more passes, about half an hour each on
-  14 threads at up to 37 GB, and they have to run in the route stage: a
-  second router run on the routed database did not lower the count
-  (Route 002). The violations lie mostly in the bands along the north and
-  south edges, where the cells fill 71% and 80% of the band against 25 to
-  47% between the SRAM rows; spreading those cells is the next change.
-- Setup misses by 102.6 ps at SS (103 endpoints), and outputs by 69.7 ps.
-  Hold misses by 17.9 ps at FF at SRAM write-data pins.
-- Slew: 324 pins over 120 ps at SS, mostly long scan and hold-chain nets,
-  and clock nets from branch buffers to up to 18 leaf buffers (164.0 ps at
-  SS, 158.6 ps at FF). Splitting those nets in the tree stage is the
-  planned fix; a first trial raised the port-register spread to 50.7 ps and
-  was not kept.
+- Detailed routing stops after two passes, about 35 and 42 minutes on 14
+  threads at up to 36 GB, with 16,337 violations, which sign-off reads as
+  15,083 routing markers, 666 DRC markers and 989 LVS shorts. A
+  second router run on a routed database does not go on from where the
+  first stopped (Route 002), so a clean route needs a route stage with
+  many more passes in one run. The violations now sit mostly in the rows
+  next to the north and south edges, which placement fills to 80 to 98%
+  (Placement 004, Route 003); spreading those rows is the next change.
+- Hold misses by up to 20.5 ps at SS, 17.2 ps at TT and 18.5 ps at FF
+  (78, 146 and 257 endpoints). The worst paths in the reports start at
+  input ports (acknowledgment, credit, command and scan-in ports) and end
+  at their edge registers. The global-route estimate that hold repair used
+  read these paths as met. The ECO stage only swaps threshold flavours,
+  and these paths are RVT already, so they need hold cells, which need a
+  route of their own.
+- Slew: 7 clock-tree pins over 120 ps at SS (124.9 ps worst), at the
+  parents of the split branch nets and at the root buffer's input.
 - `repair_timing -hold` did not finish a pass at this size, so the flow
   uses its own hold repair (`flow/hold_fix.tcl`).
 - The scan-in and scan-out ports are timed against both clocks, so the APB
