@@ -103,3 +103,15 @@ min = 0.99
 [[goal]]
 figure = "bench_max_ack_to_completion_cycles"
 max = 8
+
+# Outline frozen at RTL freeze: 1.6:1 at 50% starting utilization,
+# die 224.100 x 140.940 um.
+[[goal]]
+figure = "die_area_um2"
+max = 31600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
