@@ -20,7 +20,7 @@ ci-early: gplace
 	signoff run signoff/ptu.toml --early $(BUILD)/pnr/3_gplace.odb --out $(BUILD)/ci/early
 
 # floorplan and scan targets
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-fill
 
 # scan chains stitched on the global placement
 ci-chains: gplace
