@@ -7,16 +7,13 @@ set report_dir $pnr_dir/reports
 file mkdir $report_dir
 
 # Route on the guides that the global route stage saved in the database
-# The router's result follows its thread count, which is therefore fixed at
-# 14. It counts its passes from 0, so -droute_end_iter 1 runs two, which at
-# about half an hour each is what a working session can hold beside the
-# later stages and a sign-off run. A second run of the router on routed
-# wiring does not go on from where the first stopped (runs/, Route 002).
-# The violations are written after every pass, to show where they remain.
-set_thread_count 14
+# The router's result follows its thread count, which is therefore fixed.
+# It runs until no violation is left or its pass limit is reached, and
+# prints the count after every pass; make collects those lines into
+# reports/route_passes.txt.
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 12}]
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 1 -drc_report_iter_step 1 \
-  -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -save_guide_updates -verbose 1
 
 # Repair antennas left by the router
@@ -30,8 +27,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route -droute_end_iter 1 \
-    -output_drc $report_dir/route_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 
 write_db $pnr_dir/7_route.odb

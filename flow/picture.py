@@ -1,13 +1,9 @@
-# PTU layout picture
-#
-# Run as: klayout -zz -r flow/picture.py -rd layout_file=LAYOUT.def -rd image_file=IMAGE.png
-# Add -rd routed=1 to draw the signal wiring on M2 to M7 instead of the cells.
+# PTU routed picture
 
 import os
 
 import pya
 
-routed = globals().get("routed", "0") == "1"
 wire_colours = {"M2": 0x4f7fbf, "M3": 0xbf4f4f, "M4": 0x4fa35a, "M5": 0xc08a2a, "M6": 0x8a5fbf, "M7": 0x3fa8a8}
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -16,7 +12,7 @@ lef_files += [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for 
 lef_files += [os.path.join(platform, f"{name}.lef")
               for name in ("fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x21")]
 
-# Read the DEF with cell outlines and fence regions
+# Read the DEF with cell outlines
 print(f"picture: reading {layout_file}")
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -24,45 +20,35 @@ config.lef_files = lef_files
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
-config.produce_regions = True
-config.region_layer = "REGIONS"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "PLACEMENT_BLK"
 
 view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
 layout = view.active_cellview().layout()
 
-# Draw each instance's box
-# The kit's LEF gives no cell outlines, so standard cells and macros are drawn
-# from their instance boxes, taps and endcaps left out.
+# Draw each macro's box
+# The kit's LEF gives no macro outlines, so they are drawn from their
+# instance boxes.
 top = view.active_cellview().cell
-cell_layer = layout.layer(pya.LayerInfo(100, 0, "CELLS"))
 macro_layer = layout.layer(pya.LayerInfo(101, 0, "MACROS"))
 for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("TAPCELL") or (routed and not name.startswith("fake")):
-        continue
-    target = macro_layer if name.startswith("fake") else cell_layer
-    top.shapes(target).insert(instance.bbox())
+    if instance.cell.name.startswith("fake"):
+        top.shapes(macro_layer).insert(instance.bbox())
 
 # Flatten, so that no cell frames or names are drawn
 layout.flatten(top.cell_index(), -1, True)
 
-# Show cells, macros, fences and signal pins only
+# Show wiring, macros and signal pins only
 styles = {
-    "CELLS": (0x6a9fd4, 0x6a9fd4, 0),
     "MACROS": (0x505050, 0x202020, 0),
-    "REGIONS": (0xe8a33d, 0xe8a33d, 5),
     "OUTLINE": (0xffffff, 0x000000, 1),
 }
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     name = info.name
-    if routed and name in wire_colours:
+    if name in wire_colours:
         fill, frame, pattern = wire_colours[name], wire_colours[name], 0
-    elif name in styles and not (routed and name == "REGIONS"):
+    elif name in styles:
         fill, frame, pattern = styles[name]
     elif name.endswith(".PIN") and name != "M9.PIN":
         fill, frame, pattern = 0xd04040, 0xd04040, 0

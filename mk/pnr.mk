@@ -46,6 +46,13 @@ $(PNR_DIR)/reports/place_summary.txt: $(PNR_DIR)/4_place.odb $(BUILD)/stamps/pnr
 check-floorplan: $(PNR_DIR)/3_gplace.odb
 	$(OPENROAD) -log $(PNR_DIR)/check_floorplan.log scripts/check_floorplan.tcl
 
-# The GUI cannot write images here, so KLayout draws the placed DEF.
-runs/ptu_placed.png: $(PNR_DIR)/4_place.odb flow/picture.py
-	klayout -zz -r flow/picture.py -rd layout_file=$(PNR_DIR)/4_place.def -rd image_file=$@
+# Draw the placed cells by unit
+# The GUI cannot write images here, so OpenROAD writes the boxes and KLayout
+# draws them.
+PICTURE_DIR ?= $(BUILD)/pictures
+
+runs/ptu_placed.png: $(PNR_DIR)/4_place.odb flow/picture_data.tcl flow/picture_map.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_KIND=placed PICTURE_DATA=$(PICTURE_DIR)/ptu_placed.txt \
+	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_placed.log flow/picture_data.tcl
+	klayout -zz -r flow/picture_map.py -rd kind=placed -rd data_file=$(PICTURE_DIR)/ptu_placed.txt -rd image_file=$@

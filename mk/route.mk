@@ -32,6 +32,8 @@ $(PNR_DIR)/6_grt.odb: $(PNR_DIR)/5_cts.odb $(BUILD)/stamps/pnr_grt.sha
 
 $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_grt.odb $(BUILD)/stamps/pnr_route.sha
 	$(OPENROAD) -log $(PNR_DIR)/7_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
+	grep -E 'Start .*(iteration|optimization)|Number of violations|elapsed time' $(PNR_DIR)/7_route.log \
+	  > $(PNR_DIR)/reports/route_passes.txt
 
 $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_extract.sha
 	$(OPENROAD) -log $(PNR_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
@@ -63,7 +65,30 @@ check-chains: $(PNR_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) -log $(PNR_DIR)/check_chains.log scripts/check_chains.tcl
 
 # Draw the routed layout
-.PHONY: picture-routed
+.PHONY: picture-routed picture-congestion picture-violations pictures
 picture-routed: runs/ptu_routed.png
 runs/ptu_routed.png: $(PNR_DIR)/6_final.odb flow/picture.py
-	klayout -zz -r flow/picture.py -rd layout_file=$(PNR_DIR)/6_final.def -rd image_file=$@ -rd routed=1
+	klayout -zz -r flow/picture.py -rd layout_file=$(PNR_DIR)/6_final.def -rd image_file=$@
+
+# Draw the global route usage per GCell
+picture-congestion: runs/ptu_congestion.png
+runs/ptu_congestion.png: $(PNR_DIR)/6_grt.odb flow/picture_data.tcl flow/picture_map.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_KIND=congestion PICTURE_DATA=$(PICTURE_DIR)/ptu_congestion.txt \
+	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_congestion.log flow/picture_data.tcl
+	klayout -zz -r flow/picture_map.py -rd kind=congestion -rd data_file=$(PICTURE_DIR)/ptu_congestion.txt -rd image_file=$@
+
+# Draw the router's violations
+# The router rewrites its report after the last pass, so that report is the
+# default. Set ROUTE_DRC_REPORT to draw an earlier pass.
+ROUTE_DRC_REPORT ?= $(PNR_DIR)/reports/route_drc.rpt
+
+picture-violations: runs/ptu_violations.png
+runs/ptu_violations.png: $(PNR_DIR)/7_route.odb flow/picture_data.tcl flow/picture_map.py
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_KIND=frame PICTURE_DATA=$(PICTURE_DIR)/ptu_violations.txt \
+	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_violations.log flow/picture_data.tcl
+	klayout -zz -r flow/picture_map.py -rd kind=violations -rd data_file=$(PICTURE_DIR)/ptu_violations.txt \
+	  -rd report_file=$(ROUTE_DRC_REPORT) -rd image_file=$@
+
+pictures: picture picture-congestion picture-violations picture-routed
