@@ -11,6 +11,7 @@
     "rtl/ptu_coalescer.sv",
     "rtl/ptu_epoch_table.sv",
     "rtl/ptu_fence_retirer.sv",
+    "rtl/ptu_increment.sv",
     "rtl/ptu_intake.sv",
     "rtl/ptu_less_equal.sv",
     "rtl/ptu_output_skid.sv",

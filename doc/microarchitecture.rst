@@ -206,6 +206,12 @@ A bank sets its done bit for an epoch when, in an update, every enabled
 client's count equals the sent count and the epoch is closed. It then writes
 zeros to the word (bank clear). ``retire_valid`` frees the slot.
 
+In A2 each client's forwarded count is incremented by a carry-skip
+incrementer (``ptu_increment``) of four 4-bit blocks. The propagate signal of
+every block is taken straight from the count, and the carry into a block is
+one AND of the client's take signal and the propagate signals of the blocks
+below it.
+
 Bank word: client ``3b`` in [15:0], ``3b+1`` in [31:16], ``3b+2`` in
 [47:32]. Bits [63:48] are masked off and never written.
 

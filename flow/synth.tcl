@@ -61,7 +61,7 @@ if {[lindex [tee -q -s result.string select -count t:ptu_clock_gate*] 0] > 0} {
 }
 puts "synth: [lindex [tee -q -s result.string select -count t:ICG*] 0] clock gates mapped"
 
-# Keep each port queue as its own module, so that the layout flow can fence
+# Keep each port queue as its own module, so that the layout flow can check
 # every queue by instance name. Everything else is flattened.
 setattr -mod -set keep_hierarchy 1 ptu_port_queue*
 
@@ -73,6 +73,12 @@ foreach module [tee -q -s result.string select -list-mod ptu_port_queue*] {
   chtype -map $module ptu_port_queue_$name
   yosys rename $module ptu_port_queue_$name
 }
+
+# Keep each count incrementer apart through mapping
+# Flat, ABC sees slack on the increment and folds the carry-skip blocks back
+# into a six-stage ripple. Apart, it maps the block carries as wide ANDs. The
+# incrementers are flattened once mapped.
+setattr -mod -set keep_hierarchy 1 ptu_increment*
 
 # Synthesize without FSM recoding, so that every state register keeps its RTL
 # encoding and name for equivalence.
@@ -105,6 +111,10 @@ foreach lib $logic_libs {
 }
 puts "synth: mapping logic"
 abc -D 750 {*}$liberty_args {*}$dont_use_args -constr $constraints
+
+# flatten the incrementers
+setattr -mod -unset keep_hierarchy ptu_increment*
+flatten
 
 # tidy the netlist
 splitnets

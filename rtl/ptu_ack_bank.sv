@@ -198,9 +198,17 @@ module ptu_ack_bank
   always_comb begin
     for (int i = 0; i < BANK_CLIENTS; i++) begin
       base_counts[i] = a2_forward ? written_counts[i] : a2_counts[i];
-      next_counts[i] = base_counts[i] + COUNT_W'(a2_take[i]);
       reached[i] = a2_take[i] ? base_counts[i] == a2_sent_less : base_counts[i] == a2_sent;
     end
+  end
+
+  // increment each client's count
+  for (genvar i = 0; i < BANK_CLIENTS; i++) begin : g_increment
+    ptu_increment #(.WIDTH(COUNT_W)) u_increment (
+      .value     (base_counts[i]),
+      .increment (a2_take[i]),
+      .sum       (next_counts[i])
+    );
   end
 
   assign done_valid = a2_valid && a2_closed && &(reached | ~client_enable);
