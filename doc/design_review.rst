@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. DR-1 to DR-11 come from the first review
 of the plan, and DR-12 to DR-15 from a second reading of the plan and the
-requirements. Nothing was run for either review. Each finding below is a
+requirements. DR-16 to DR-19 come from a review of the floorplan change that
+replaced the port-queue fences by a band check (Placement 005), by a
+reviewer who had only the requirements, the plan and the change. Nothing was run for either review. Each finding below is a
 case that fails on the plan as first written. The last column names the
 testbench run (``+test=NAME``) or flow run that shows the fix, and its
 outcome on the current design. Bench outcomes are from the signoff run of
@@ -153,6 +155,43 @@ the commit that the README names.
        non-merging ranges with about 110 per fence, each figure measured
        over its own phase.
      - ``workload``: passes, 0.999 and 0.991 over the two phases
+
+   * - DR-16
+     - The band check counts a queue's cells, not its port registers. All 82
+       port registers of a queue could stand outside the band while 90% of
+       the queue is inside, and the acknowledgment edge registers are not in
+       a queue at all.
+     - medium
+     - Open. The port budgets are timed by sign-off's slack check and the
+       port-register spread by the own checks, on the routed design. No own
+       check of a register's distance to its pin was added.
+     - Placement 005: setup met after placement repair (+0.2 ps)
+   * - DR-17
+     - The fill bar was shown only on global placement, where the thinned
+       edge rows pass trivially. Repair, the tree and hold cells add about
+       20% of cell area afterwards, so the rows just inside the thinned
+       strip can pass 75%.
+     - medium
+     - ``make check-fill-stages`` runs the fill check on the placed,
+       clock-tree and global-route databases.
+     - Placement 005: 34 windows over 75% after placement (191 before),
+       most at 9.7 to 11.9 um from the south edge; later stages in
+       Global route 005
+   * - DR-18
+     - The edge blockage's 45% is a share of the sites, which global
+       placement scales by its 0.60 target, so only about 27% of the strip
+       takes cells, less than one edge's port registers need.
+     - low
+     - The text states the effective fill. The registers move just inside
+       the strip, which DR-17's check watches.
+     - Placement 005: 40% and 30% in the two thinned bands after placement
+   * - DR-19
+     - Plan text and flow comments still describe fenced queues, and the
+       band check's bar can be lowered from the environment.
+     - low
+     - The specification's floorplan and the flow comments are rewritten,
+       and the environment override is removed.
+     - text; ``flow/port_bands.tcl``
 
 One point was raised and needs no fix. The single-port fence memory takes a
 write and a read for each fence, so a stream of fences with no ranges is

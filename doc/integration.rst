@@ -97,7 +97,9 @@ the final netlist.
 Power
 -----
 
-The block has one supply pair. Its IR-drop budget is the whole 3% of the
+The block has one supply pair, which enters at the VDD and VSS pins on the
+M9 straps (1.6 um wide on a 21.6 um pitch). Connect the chip's grid to every
+strap. Its IR-drop budget is the whole 3% of the
 specification, because the top level has no other hierarchy level on this
 supply path. The macros' assumed powers for the analysis are 4 mW per batch
 buffer half, 2 mW for the range list, 1.5 mW per bank and 0.8 mW for the

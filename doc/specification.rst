@@ -357,8 +357,8 @@ power grid's edge. The outline is frozen with the RTL:
      - 140.940
      - 31,585
 
-The flow still derives the outline from the netlist, and the floorplan check
-fails on any other outline, so the die area can join the limits as a goal.
+The floorplan stage places exactly this outline, whatever the netlist's
+area, and the floorplan check fails on any other.
 
 x runs east and y north.
 
@@ -368,7 +368,12 @@ x runs east and y north.
   between them. The macros block M1 to M4, so west pins inside A's span are
   on M6, the one horizontal layer that crosses it, and the others on M4.
 - North and south bands, about 23 um deep along the full width, hold the 12
-  port queues of each edge in client order, each fenced behind its own pins.
+  port queues of each edge in client order, each behind its own pins.
+  Global placement puts them there, and the placement stage fails if less
+  than 60% of a queue's cells lie in its band. The queues are not fenced,
+  because the legalizer packs a fenced group against the fence's edges.
+  The 16 rows along each of these core edges are held partly free during
+  global placement for the port buffers and the hold cells added later.
 - Middle region: the eight banks stand in two rows of four, banks 0 to 3 in
   the north row, with a channel of at least 15 um between the rows. Bank
   pins are on the left edge, so neighbours are placed R0 and MY in pairs
@@ -380,7 +385,10 @@ x runs east and y north.
 
 Signals route on M1 to M7. M8 and M9 carry the power grid, whose pins are on
 M9, and the grid pitch puts a strap across every macro, whose supply stripes
-run on M4. The flat block takes the whole 3% static IR-drop limit.
+run on M4. The supply enters at the block pins on the M9 straps (1.6 um wide
+on a 21.6 um pitch), and the IR analysis feeds each net there. The flat
+block takes the whole 3% static IR-drop limit, of which Sign-off 003 used
+2.88%, so every cell added in closure must be weighed against it.
 
 RTL freeze
 ----------

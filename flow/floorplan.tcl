@@ -19,24 +19,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core at 50% utilization and 1.6:1
-# The middle stack (two port bands, two bank rows and the channel) sets the
-# least height, so a small netlist gives a lower utilization, not a squat core.
-set utilization 0.50
-set aspect 1.6
-set min_height 119.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), $min_height)}]
-set core_width [expr {$aspect * $core_height}]
-
-# Snap to the site grid
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Use the outline frozen at RTL freeze
+# It was sized at 50% utilization and 1.6:1 on the netlist of that day, so
+# later netlist changes move the utilization, not the outline.
+set die_width 224.100
+set die_height 140.940
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 puts [format "core %.3f x %.3f um, start utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

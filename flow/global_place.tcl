@@ -22,21 +22,36 @@ foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 
+# Thin out the rows along the client edges
+# Port buffers, repair and hold cells are added beside the pins after this
+# step, so the 16 rows along the north and south core edges are held to 45%
+# here. Without that they reached 77% after repair and 99% with the fences
+# of Placement 004. place.tcl removes the blockages.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set edge_depth 4.32
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+create_blockage -region [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $edge_depth}]] -max_density 45
+create_blockage -region [list $core_x0 [expr {$core_y1 - $edge_depth}] $core_x1 $core_y1] -max_density 45
+
 # Place globally
 # The timing-driven mode of this release keeps its repairs and rebuffers
 # every driver at each reweighting, which took over ten minutes a round at
 # 95,000 cells, so placement is driven by wire length and timing is repaired
-# after it. The queue fences are added only after this step, because the
-# global placer gives a fence a negative free area when other cells already
-# sit in it and then diverges (GPL-0305). The pins alone pull each queue to
-# its edge.
-global_placement -density 0.65
+# after it. The pins alone pull each queue to its edge.
+# A density of 0.60 spreads the cells into the sparse channels around the
+# macros, which leaves room for what repair and the tree add later.
+global_placement -density 0.60
 
 # Buffer the scan enable
 source [file join $flow_dir scan_tree.tcl]
 
-# Fence the port queues
-source [file join $flow_dir fences.tcl]
+# Check the port queues against their bands
+source [file join $flow_dir port_bands.tcl]
 
 write_db $pnr_dir/3_gplace.odb
 puts "wrote $pnr_dir/3_gplace.odb"

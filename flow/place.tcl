@@ -12,7 +12,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
-# Legalize into the fences
+# Legalize
 legalize
 
 # Repair slew, capacitance and fanout

@@ -37,46 +37,8 @@ proc check_supplies {} {
   puts "supplies: every supply pin connected"
 }
 
-# Join each new cell to the fence it sits in
-# The legalizer pushes a cell of no group out of every fence, so a buffer
-# that repair or the clock tree puts in a port band must join the band's
-# group first. A port buffer starts on its pin outside the core, so it
-# counts as in the band at its edge. Returns the number of cells that
-# joined.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-      foreach box [$region getBoundaries] {
-        lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set core [$block getCoreArea]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
-    foreach fence $fences {
-      lassign $fence group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  return $joined
-}
-
 # Legalize after cells were added
 proc legalize {} {
-  puts "legalize: [join_fences] new cells joined a fence"
   detailed_placement
 }
 

@@ -18,7 +18,7 @@ picture: runs/ptu_placed.png
 # Stage inputs by content
 $(eval $(call content_stamp,pnr_floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl $(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_scan,flow/setup.tcl flow/scan.tcl $(PNR_SDC)))
-$(eval $(call content_stamp,pnr_gplace,flow/setup.tcl flow/global_place.tcl flow/scan_tree.tcl flow/fences.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_gplace,flow/setup.tcl flow/global_place.tcl flow/scan_tree.tcl flow/port_bands.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_place,flow/setup.tcl flow/place.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_report,flow/setup.tcl flow/report_place.tcl flow/report.tcl $(PNR_SDC)))
 

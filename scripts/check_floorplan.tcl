@@ -312,23 +312,37 @@ check "scan flops" [expr {[llength $plain] == 0 && $scan_flops > 0}] \
   [expr {[llength $plain] ? "[llength $plain] flops, first: [lindex $plain 0]" : "$scan_flops scan flops with SE on scan_en"}]
 check "reset synchronizers" [expr {$synchronizers == 4}] "$synchronizers flops without scan (4, two per reset synchronizer)"
 
-# Fences
-set fences 0
-foreach region [$block getRegions] {
-  set members 0
-  foreach group [$region getGroups] {
-    incr members [llength [$group getInsts]]
+# Port queues behind their pins
+# A queue counts as in its band when most of its cells lie within 23 um of
+# its edge and within its twelfth of the width, with 2 um at the sides.
+set depth [expr {round(23.0 * $dbu)}]
+set reach [expr {round(2.0 * $dbu)}]
+set queue_cells {}
+set queue_inside {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_broadcaster[^/]*queue[^/]*/} [$inst getName] path]} {
+    continue
   }
-  if {[regexp {^queue_(\d+)$} [$region getName] -> client] && $members > 0} {
-    set box [lindex [$region getBoundaries] 0]
-    set at_edge [expr {$client < 12 ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-    set x0 [expr {[$core xMin] + ($client % 12) * $span}]
-    if {$at_edge && [$box xMin] >= $x0 - 1 && [$box xMax] <= $x0 + $span + 1} {
-      incr fences
-    }
+  set client [lindex [regexp -all -inline {\d+} $path] end]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x0 [expr {[$core xMin] + ($client % 12) * $span}]
+  set in_y [expr {$client < 12 ? $y >= [$core yMax] - $depth : $y < [$core yMin] + $depth}]
+  dict incr queue_cells $client
+  if {$in_y && $x >= $x0 - $reach && $x < $x0 + $span + $reach} {
+    dict incr queue_inside $client
   }
 }
-check "queue fences" [expr {$fences == 24}] "$fences of 24 port queues fenced behind their own pins"
+set banded 0
+dict for {client cells} $queue_cells {
+  set inside [expr {[dict exists $queue_inside $client] ? [dict get $queue_inside $client] : 0}]
+  if {$inside >= 0.6 * $cells} {
+    incr banded
+  }
+}
+check "queue bands" [expr {$banded == 24 && [dict size $queue_cells] == 24}] \
+  "$banded of 24 port queues with 60% of their cells in their bands ([dict size $queue_cells] found)"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures check(s) failed"

@@ -1,4 +1,4 @@
-# PTU port queue fences
+# PTU port bands
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,16 +47,23 @@ foreach inst [$block getInsts] {
 set north_depth [expr {$north_depth / $row_height * $row_height}]
 set south_depth [expr {$south_depth / $row_height * $row_height}]
 
-# Fence each client's band behind its own pins
-# Clients 0 to 11 sit on the north edge and 12 to 23 on the south edge, each
-# in its twelfth of the width. The legalizer keeps every cell outside a
-# fence's group out of the fence, and when only the queues were fenced it
-# pushed the other cells of the band over the fence's inner edge, where they
-# stood at up to 100% density under most of the router's violations. So
-# every cell that global placement put in a band joins its group too, and
-# the group holds the band as placed.
+# Check each queue against its band
+# The queues are placed in their bands by global placement alone. A fence
+# region made the legalizer give up its local search for the whole group
+# and pack the group against the region's edges (brick placement), which
+# filled the rows along the core edge to 90% and more (Placement 005), so
+# the bands are checked here instead of fenced.
 set span [expr {([$core xMax] - [$core xMin]) / 12.0}]
-set fence_boxes {}
+# The check guards against a queue that leaves its band wholesale. A
+# queue's write side faces the broadcaster in the middle, so some of its
+# cells sit beyond the band: with the edge rows thinned, global placement
+# left 68.6 to 100% of each queue inside (Placement 005). A cell within 2 um
+# of the band's side counts as inside, and a band under 60% fails the stage.
+set band_reach [expr {round(2.0 * $dbu)}]
+set band_min_share [expr {[info exists ::env(BAND_MIN_SHARE)] ? $::env(BAND_MIN_SHARE) : 0.60}]
+set outside_total 0
+set queue_total 0
+set worst_share 1.0
 foreach client $found {
   set slot [expr {$client % 12}]
   set x0 [expr {round([$core xMin] + $slot * $span)}]
@@ -68,33 +75,27 @@ foreach client $found {
     set y0 [$core yMin]
     set y1 [expr {[$core yMin] + $south_depth}]
   }
-  set region [odb::dbRegion_create $block "queue_$client"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region "queue_$client"]
-  foreach inst [dict get $clients $client] {
-    $group addInst $inst
+  set members [dict get $clients $client]
+  set outside 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x0 - $band_reach || $x >= $x1 + $band_reach || $y < $y0 || $y >= $y1} {
+      incr outside
+    }
   }
-  lappend fence_boxes [list $client $group $x0 $y0 $x1 $y1]
-}
-set joined [join_fences]
-
-# Report each fence's fill
-set fence_area {}
-foreach inst [$block getInsts] {
-  set group [$inst getGroup]
-  if {$group ne "NULL"} {
-    set master [$inst getMaster]
-    dict incr fence_area [$group getName] [expr {[$master getWidth] * [$master getHeight]}]
-  }
-}
-foreach fence $fence_boxes {
-  lassign $fence client group x0 y0 x1 y1
-  set queue_cells [llength [dict get $clients $client]]
-  set cells [llength [$group getInsts]]
-  set fill [expr {[dict get $fence_area [$group getName]] / (double($x1 - $x0) * ($y1 - $y0))}]
-  puts [format "  fence queue_%-2d %4d queue and %4d other cells, %4.1f%% of x %6.1f to %6.1f um, y %6.1f to %6.1f um" \
-    $client $queue_cells [expr {$cells - $queue_cells}] [expr {100.0 * $fill}] \
+  set share [expr {1.0 - double($outside) / [llength $members]}]
+  set worst_share [expr {min($worst_share, $share)}]
+  incr outside_total $outside
+  incr queue_total [llength $members]
+  puts [format "  band %-2d %4d queue cells, %4d outside, %5.1f%% inside x %6.1f to %6.1f um, y %6.1f to %6.1f um" \
+    $client [llength $members] $outside [expr {100.0 * $share}] \
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
-puts "fences: [llength $found] port bands fenced, $joined other cells joined them"
+puts [format "port bands: %d of %d queue cells outside their bands, worst band %.1f%% inside" \
+  $outside_total $queue_total [expr {100.0 * $worst_share}]]
+if {$worst_share < $band_min_share} {
+  fail [format "a port queue has only %.1f%% of its cells in its band, under %.0f%%" \
+    [expr {100.0 * $worst_share}] [expr {100.0 * $band_min_share}]]
+}
