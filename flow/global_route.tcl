@@ -27,7 +27,16 @@ require_clean "check_placement after hold repair" $legal_log
 # Route signals on M2 to M7
 # M1 carries cell pins and rails, and M8 and M9 carry the grid alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Leave more of M2 to M4 to the detailed router
+# With a flat 0.25, the bands' M2 to M4 were 90% used over most of their
+# GCells while M5 to M7 stayed under a fifth used, and the detailed router
+# left most of its violations on M2 to M4 there (Global route 004, Route
+# 003). These values still route the Clock tree 003 database with no
+# overflow, with M2 demand down from 309,000 to 176,000 tracks.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.40
+set_global_routing_layer_adjustment M5-M7 0.10
 set_macro_extension 2
 
 tee -variable route_log [list global_route -verbose \
@@ -42,7 +51,10 @@ if {$overflow > 0} {
 
 # Repair with routed parasitics
 # Slew and setup are repaired against the global routes, then what is left
-# of hold at both corners.
+# of hold at both corners. Extraction after routing read hold at FF up to
+# 8.6 ps below this estimate on the same endpoints (5.5 ps at the 1st
+# percentile of 11,562, Global route 004 against Sign-off 003), so hold is
+# repaired to 10 ps here.
 estimate_parasitics -global_routing
 puts [format "routed estimate: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -52,7 +64,7 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold_rounds 5.0 2 {estimate_parasitics -global_routing}
+repair_hold_rounds 10.0 2 {estimate_parasitics -global_routing}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize
 tee -variable legal_log [list check_placement -verbose]

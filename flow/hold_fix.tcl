@@ -24,6 +24,12 @@ proc repair_hold_rounds {margin rounds update_parasitics} {
       -endpoint_path_count 1 -slack_max $margin] {
       lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
     }
+    # Read the setup guard in functional mode
+    # With the case analysis lifted, paths that no mode has (1.2 ns of setup
+    # miss) held back the chains of 37 endpoints at their input ports, which
+    # then failed hold after routing (Global route 004, Sign-off 003). Shift
+    # mode runs at 100 MHz, so its scan paths need no guard.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     set targets {}
     foreach end $ends {
       lassign $end pin hold
@@ -31,8 +37,13 @@ proc repair_hold_rounds {margin rounds update_parasitics} {
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
       }
-      lappend targets [list $iterm $hold [get_property $pin slack_max]]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup > 1e6} {
+        set setup 1e6
+      }
+      lappend targets [list $iterm $hold $setup]
     }
+    unset_case_analysis [get_ports {scan_en test_mode}]
 
     # Size each chain from the cells' fast-corner delay
     # HB4xp67 adds about 37 ps at FF and 75 ps at SS, HB1xp67 14 and 30.
