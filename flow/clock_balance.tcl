@@ -178,79 +178,30 @@ proc balance_gated_branches {rounds} {
   puts "balance: $added buffers added, $early clock gates still early"
 }
 
-# Split slow branch nets
-# A branch net that spans tens of microns reaches its leaf buffers with a
-# slow edge however large its driver is, because the wire's own RC
-# dominates. The sinks of such a net are split in two along its longer side,
-# and the far half gets a copy of the driver at the middle of its sinks, fed
-# from the driver's own input. A further buffer level would have delayed
-# those branches by 20 ps against the rest of the tree.
-proc split_slow_tree_nets {limit_ps} {
+# Buffer a clock port beside its pin
+# The builder puts the root buffer at the middle of its sinks, so the port's
+# external driver sees the whole wire to the die centre. The buffer takes
+# that wire instead and feeds every load that the port fed.
+proc buffer_clock_port {port_name} {
   set block [ord::get_db_block]
-  if {![info exists ::split_count]} {
-    set ::split_count 0
-  }
-  set nets {}
-  foreach pin [get_pins -of_objects [get_cells clkbuf*] -filter "direction == input"] {
-    if {[get_property $pin slew_max] > $limit_ps} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict set nets [$net getName] $net
-    }
-  }
-  set split 0
-  dict for {net_name net} $nets {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    set input_net [[$driver_inst findITerm A] getNet]
-    if {![string match BUF* [[$driver_inst getMaster] getName]] || $input_net eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
-      }
-    }
-    if {[llength $sinks] < 2} {
-      continue
-    }
+  set net [[$block findBTerm $port_name] getNet]
+  set core [$block getCoreArea]
+  set box [[$block findBTerm $port_name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 3000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
 
-    # Keep the half nearer the driver
-    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set driver_position [lindex [inst_centre $driver_inst] [expr {$axis - 1}]]
-    set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
-
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
-    }
-    set name "clkbuf_split_$::split_count"
-    incr ::split_count
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block "${name}_net"]
-    $copy_net setSigType CLOCK
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    incr split
+  set name "clkbuf_port_$port_name"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block "clknet_port_$port_name"]
+  $buffered_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
   }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
   estimate_parasitics -placement
-  return $split
+  puts [format "port buffer: %s at %.1f, %.1f um" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }

@@ -34,15 +34,27 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
 # Build the trees
 # The kit has no CLKBUF cell, so the tree uses the RVT buffers.
+# Small clusters (12 registers within 40 um, 2 clock gates within 50 um) give
+# the builder more sinks, so it adds a fifth H-tree level to the register
+# tree and a third to the gate tree. With the default clusters a branch
+# buffer drove leaves spread over 40 to 90 um, and the wire's own RC slowed
+# the far edges past 90 ps whatever the driver size.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
   -root_buf BUFx16f_ASAP7_75t_R \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 2 \
+  -macro_clustering_max_diameter 50
 
 # Buffer the wires from the clock ports to the tree roots
 # The builder places each root at the middle of its sinks, which leaves the
-# APB root about 220 um from its port on the far edge.
+# APB root about 220 um from its port on the far edge and the core root
+# 113 um from its pin.
+source $flow_dir/clock_balance.tcl
 repair_clock_nets
+buffer_clock_port clk_core
 
 # Time the tree as built
 set ::clock_tree_built 1
@@ -50,7 +62,6 @@ tee -variable sdc_log [list read_sdc $sdc_file]
 require_clean "read_sdc with the tree built" $sdc_log
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source $flow_dir/clock_balance.tcl
 
 # Hang the SRAM clock pins beside the register leaves
 # Each SRAM gets a buffer of its own on the net that feeds the nearest leaf
@@ -85,9 +96,6 @@ estimate_parasitics -placement
 puts [format "tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 source $project_dir/scripts/clock_report.tcl
-for {set round 1} {$round <= 2} {incr round} {
-  puts "split: round $round, [split_slow_tree_nets 80.0] branch nets over 80 ps split"
-}
 balance_gated_branches 4
 legalize
 tee -variable legal_log [list check_placement -verbose]

@@ -117,6 +117,37 @@ foreach clock [dict keys $slews] {
     $clock [tcl::mathfunc::max {*}$values] $over [llength $values]]
 }
 
+# Print the worst slew on the tree
+# Every pin on a clock net counts, tree cell inputs included, because the
+# long branch wires are slowest there and not at the flops.
+set tree_slews {}
+foreach db_net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -quiet -of_objects [sta::find_net [$db_net getName]]] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    foreach clock [get_property $pin clocks] {
+      dict lappend tree_slews [get_full_name $clock] [list $slew [get_full_name $pin]]
+    }
+  }
+}
+foreach clock [lsort [dict keys $tree_slews]] {
+  set entries [lsort -real -decreasing -index 0 [dict get $tree_slews $clock]]
+  set over_80 0
+  set over_90 0
+  foreach entry $entries {
+    if {[lindex $entry 0] > 80.0} {
+      incr over_80
+    }
+    if {[lindex $entry 0] > 90.0} {
+      incr over_90
+    }
+  }
+  clock_line [format "%-8s tree pin slew: max %.1f ps at %s, %d over 80 ps, %d over 90 ps, of %d pins" \
+    $clock {*}[lindex $entries 0] $over_80 $over_90 [llength $entries]]
+}
+
 # Print each macro clock pin
 foreach line [lsort $macro_lines] {
   clock_line $line

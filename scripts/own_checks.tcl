@@ -114,7 +114,11 @@ proc limit {name value} {
 set slvt_limit [limit OWN_CHECK_SLVT_PCT 25.0]
 set hold_limit [limit OWN_CHECK_HOLD_PCT 8.0]
 set skew_limit [limit OWN_CHECK_SKEW_PCT 5.0]
-set slew_limit [limit OWN_CHECK_SLEW_PS 120.0]
+
+# The second stepping keeps this clock tree and tightens every transition
+# limit to 90 ps, so the tree is held to 90 ps in both revisions, at every
+# corner and in both modes.
+set slew_limit [limit OWN_CHECK_SLEW_PS 90.0]
 
 set items {}
 set details {}

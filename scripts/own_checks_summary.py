@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 ITEMS = [
@@ -19,6 +20,11 @@ ITEMS = [
 ]
 OPTIONAL = ["clock_slew_unmeasured"]
 RESULTS = {"PASS", "FAIL", "INFO"}
+
+# The clock tree is kept by the second stepping, so its limit is 90 ps in
+# every session. A report written at a looser limit is refused.
+CLOCK_SLEW_LIMIT_PS = 90.0
+CLOCK_SLEW_ITEMS = ["clock_slew_clk_core", "clock_slew_clk_apb"]
 
 
 def read_report(path, session):
@@ -53,6 +59,16 @@ def read_report(path, session):
     for name in items:
         if name not in ITEMS + OPTIONAL:
             problems.append(f"{name} is not a known item")
+
+    # Refuse a clock slew limit looser than the tree's own
+    for name in CLOCK_SLEW_ITEMS:
+        if name not in items:
+            continue
+        match = re.fullmatch(r"at most ([0-9.]+) ps", items[name][1])
+        if match is None or float(match.group(1)) > CLOCK_SLEW_LIMIT_PS:
+            problems.append(f"{name} is judged at '{items[name][1]}', "
+                            f"not at most {CLOCK_SLEW_LIMIT_PS:.0f} ps")
+
     failed = sum(1 for figure, limit, result in items.values() if result == "FAIL")
     closing = f"complete: {len(items)} items, {failed} failed"
     if not lines or lines[-1] != closing:
