@@ -182,9 +182,10 @@ the commit that the README names.
        placement scales by its 0.60 target, so only about 27% of the strip
        takes cells, less than one edge's port registers need.
      - low
-     - The text states the effective fill. The registers move just inside
-       the strip, which DR-17's check watches.
-     - Placement 005: 40% and 30% in the two thinned bands after placement
+     - The strip leaves 60% of its sites free (about 36% of the strip),
+       and the text states the effective fill.
+     - Placement 006: global placement passes the fill check at 63.5%
+       (81.6% at 45% in Placement 005)
    * - DR-19
      - Plan text and flow comments still describe fenced queues, and the
        band check's bar can be lowered from the environment.

@@ -24,9 +24,10 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 
 # Thin out the rows along the client edges
 # Port buffers, repair and hold cells are added beside the pins after this
-# step, so the 16 rows along the north and south core edges are held to 45%
-# here. Without that they reached 77% after repair and 99% with the fences
-# of Placement 004. place.tcl removes the blockages.
+# step, so the 16 rows along the north and south core edges are partly
+# blocked here. The placer scales the 60% left free by its target density,
+# so the strip takes about 36%. At 45% (27%) the port registers piled up
+# just inside the strip, to 81.6% (Placement 006).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,8 +36,8 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-create_blockage -region [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $edge_depth}]] -max_density 45
-create_blockage -region [list $core_x0 [expr {$core_y1 - $edge_depth}] $core_x1 $core_y1] -max_density 45
+create_blockage -region [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $edge_depth}]] -max_density 60
+create_blockage -region [list $core_x0 [expr {$core_y1 - $edge_depth}] $core_x1 $core_y1] -max_density 60
 
 # Place globally
 # The timing-driven mode of this release keeps its repairs and rebuffers

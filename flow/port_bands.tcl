@@ -60,7 +60,7 @@ set span [expr {([$core xMax] - [$core xMin]) / 12.0}]
 # left 68.6 to 100% of each queue inside (Placement 005). A cell within 2 um
 # of the band's side counts as inside, and a band under 60% fails the stage.
 set band_reach [expr {round(2.0 * $dbu)}]
-set band_min_share [expr {[info exists ::env(BAND_MIN_SHARE)] ? $::env(BAND_MIN_SHARE) : 0.60}]
+set band_min_share 0.60
 set outside_total 0
 set queue_total 0
 set worst_share 1.0
