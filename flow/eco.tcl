@@ -2,86 +2,24 @@
 
 set start_db [file join [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}] 7_route.odb]
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/eco_common.tcl
+source $flow_dir/hold_fix.tcl
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
+set snapshot [eco_snapshot]
 
-# Read the constraints with the tree built
+# Read the routed parasitics, then the constraints with the tree built
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# The SPEF goes first, as in sign-off, because the port delays count from
+# the mean clock arrival that the SDC finds when it is read. Read the other
+# way round, the worst hold slack came out 10 ps better than sign-off's.
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/7_route.spef
+}
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc $sdc_file]
 require_clean "read_sdc with the tree built" $sdc_log
 set_propagated_clock [all_clocks]
-
-# Read the routed parasitics
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/7_route.spef
-}
-
-# Swap threshold flavours only
-# The RVT, LVT and SLVT views of a cell differ in their implant layers
-# alone, so a swap leaves every pin and route where it is and needs no
-# routing. Clock tree and hold cells keep their flavour, and so do the
-# flops, whose scan paths are not timed in this mode. A cell is swapped only
-# while its output keeps the given slack of the other check.
-proc flavour_twin {master_name flavour} {
-  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name "_ASAP7_75t_$flavour"]
-}
-
-proc swap_candidates {path_ends flavour guard_property guard_ps} {
-  # Path ends die at the next timing query, so their pins are taken first.
-  set pins {}
-  foreach path_end $path_ends {
-    lappend pins {*}[[$path_end path] pins]
-  }
-  set candidates {}
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set master_name [[$inst getMaster] getName]
-    if {[string match clkbuf* $name] || [string match hold_fix* $name] || [[$inst getMaster] isBlock]
-        || [string match ICG* $master_name] || [string match TIE* $master_name]
-        || [string match SDF* $master_name]} {
-      continue
-    }
-    set twin [flavour_twin $master_name $flavour]
-    if {$twin eq $master_name || [[ord::get_db] findMaster $twin] eq "NULL"} {
-      continue
-    }
-    if {[get_property $pin $guard_property] < $guard_ps} {
-      continue
-    }
-    dict set candidates $name $twin
-  }
-  return $candidates
-}
-
-proc swap_rounds {check flavour guard_property guard_ps rounds} {
-  set total 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set path_ends [find_timing_paths -path_delay $check -group_path_count 5000 \
-      -endpoint_path_count 1 -slack_max 0.0]
-    if {[llength $path_ends] == 0} {
-      break
-    }
-    set candidates [swap_candidates $path_ends $flavour $guard_property $guard_ps]
-    dict for {name twin} $candidates {
-      replace_cell $name $twin
-    }
-    incr total [dict size $candidates]
-    puts [format "eco: %s round %d, %d failing endpoints, %d cells to %s, setup WNS %.1f ps, hold WNS %.1f ps" \
-      $check $round [llength $path_ends] [dict size $candidates] $flavour \
-      [sta::worst_slack -max] [sta::worst_slack -min]]
-    if {[dict size $candidates] == 0} {
-      break
-    }
-  }
-  return $total
-}
-
 puts [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
@@ -91,9 +29,47 @@ set faster [swap_rounds max SL slack_min 15.0 8]
 # Slow down failing hold paths
 set slower [swap_rounds min R slack_max 30.0 4]
 
-set summary [format "wns_ns=%.3f tns_ns=%.3f hold_ns=%.3f to_slvt=%d to_rvt=%d" \
+# Insert hold cells where no swap is left
+# The misses that remain run from input ports to RVT edge registers. Each
+# endpoint is repaired to 5 ps above zero. With two corners loaded, this
+# session reads hold 0.5 to 1.5 ps worse than sign-off's one-corner
+# sessions, and the new nets are timed without wires, which also reads
+# hold low. Read back one corner at a time, the repaired trial kept +5.0 ps
+# at FF and +8.1 ps at SS (runs/, ECO revision 001). Case analysis is
+# lifted so that the scan paths of shift mode are repaired too. New cells
+# get hold_fix names after the highest in the database.
+eco_start_global_route
+set ::hold_fix_count [eco_next_index hold_fix_]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_hold_rounds 5.0 3 {}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Give back setup that the hold cells took
+set added [dict get [eco_changes $snapshot] added]
+set backed_out [eco_back_out_hold $added 10.0]
+
+# Legalize the hold cells alone
+set moved [eco_legalize $snapshot]
+if {[llength $moved] > 0} {
+  fail "eco: legalization moved [llength $moved] start cells, first [lindex $moved 0]"
+}
+tee -variable legal_log [list check_placement -verbose]
+require_clean "check_placement after the ECO" $legal_log
+global_connect
+check_supplies
+set changes [eco_changes $snapshot]
+eco_report_changes "eco touched" $snapshot $changes
+
+# Route the touched nets globally
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), on the
+# guides that this one saves with the database.
+set nets [eco_touched_nets $changes]
+puts "eco route: [eco_destroy_wires $nets] of [llength $nets] touched nets unrouted"
+global_route -end_incremental -congestion_report_file $report_dir/eco_grt_congestion.rpt
+
+set summary [format "wns_ns=%.3f tns_ns=%.3f hold_ns=%.3f to_slvt=%d to_rvt=%d hold_cells=%d backed_out=%d" \
   [expr {[sta::worst_slack -max] / 1000.0}] [expr {[sta::total_negative_slack -max] / 1000.0}] \
-  [expr {[sta::worst_slack -min] / 1000.0}] $faster $slower]
+  [expr {[sta::worst_slack -min] / 1000.0}] $faster $slower [llength [dict get $changes added]] $backed_out]
 set file [open $report_dir/eco_summary.txt w]
 puts $file $summary
 close $file
@@ -101,5 +77,5 @@ puts "eco: $summary"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.rpt
 
-write_db $pnr_dir/7_eco.odb
-puts "wrote $pnr_dir/7_eco.odb"
+write_db $pnr_dir/7_eco_edit.odb
+puts "wrote $pnr_dir/7_eco_edit.odb"

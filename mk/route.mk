@@ -18,7 +18,8 @@ $(eval $(call content_stamp,pnr_cts,flow/setup.tcl flow/cts.tcl flow/clock_balan
 $(eval $(call content_stamp,pnr_grt,flow/setup.tcl flow/global_route.tcl flow/hold_fix.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_route,flow/setup.tcl flow/detail_route.tcl $(PNR_SDC)))
 $(eval $(call content_stamp,pnr_extract,flow/setup.tcl flow/route_extract.tcl $(PNR_SDC)))
-$(eval $(call content_stamp,pnr_eco,flow/setup.tcl flow/eco.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_eco,flow/setup.tcl flow/eco.tcl flow/eco_common.tcl flow/hold_fix.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,pnr_eco_route,flow/setup.tcl flow/eco_route.tcl flow/eco_common.tcl))
 $(eval $(call content_stamp,pnr_final,flow/setup.tcl flow/final.tcl $(PNR_SDC)))
 
 $(PNR_DIR)/4_1_scan.odb: $(PNR_DIR)/4_place.odb $(BUILD)/stamps/pnr_stitch.sha
@@ -38,8 +39,13 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/6_grt.odb $(BUILD)/stamps/pnr_route.sha
 $(PNR_DIR)/7_route.spef: $(PNR_DIR)/7_route.odb $(BUILD)/stamps/pnr_extract.sha
 	$(OPENROAD) -log $(PNR_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
 
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(BUILD)/stamps/pnr_eco.sha
-	$(OPENROAD) -log $(PNR_DIR)/7_eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+# The ECO edits and global routes in one session and routes in detail in
+# the next, so a failed detailed route keeps the edited database.
+$(PNR_DIR)/7_eco_edit.odb: $(PNR_DIR)/7_route.odb $(PNR_DIR)/7_route.spef $(BUILD)/stamps/pnr_eco.sha
+	$(OPENROAD) -log $(PNR_DIR)/7_eco_edit.log flow/eco.tcl || { rm -f $@; exit 1; }
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco_edit.odb $(BUILD)/stamps/pnr_eco_route.sha
+	$(OPENROAD) -log $(PNR_DIR)/7_eco.log flow/eco_route.tcl || { rm -f $@; exit 1; }
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/7_eco.odb $(BUILD)/stamps/pnr_final.sha
 	$(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl || { rm -f $@; exit 1; }
