@@ -18,3 +18,9 @@ route_003,route,,,,,56758,,624352d,up to sixteen passes; 56758 after the first p
 route_003b,route,,,,,16337,,3d03b0e,two passes on Global route 004 (34.4 and 41.9 min; 36 GB peak); 56758 after the first; 0 antenna violations; edge rows now hold most violations
 eco_001,eco,0.004,0.000,-0.011,,,,4121804,137 cells swapped to SLVT on 15 failing setup endpoints; 2 hold misses at FF left (RVT already); extracted parasitics
 signoff_003,signoff,0.004,0.000,-0.020,,15083,13918,3d03b0e,SIGNOFF OPEN: open routing (15083 markers) drc (666 on 69 of 345 windows) lvs (989 shorts) slack (hold only) electrical (7 clock pins at SS); setup met at every corner
+synth_003,synth,,,,,,10397,4b28c9e,carry-skip count increment kept apart through ABC; worst bank write-data arrival 693.2 ps from 797.6 at SS with ideal clocks
+place_005,place,0.000,0.000,,0,,12796,98e0d30,queues unfenced with a band check; edge strip at 45% in global placement; 34 fill windows over 75% after placement (191 before); ideal clocks
+cts_004,cts,-0.032,-0.127,-0.056,,,13603,16b0837,trial on the Placement 004 database without fences: clusters of 12 registers within 40 um and 2 gates within 50 um and a buffered clock port; worst tree pin 87.1 ps at SS on the estimate; spread 25.5 ps
+grt_005,grt,0.005,0.000,0.010,0,,14034,98e0d30,layer adjustments 0.60/0.55/0.40/0.10; hold guard in functional mode; 10 ps routed hold margin; 6232 hold cells (3.32%); tree of Clock tree 003 on Placement 005 (spread 29.4 ps)
+place_006,place,,,,,,,57c6b02,global placement only: edge strip at 60%; fill check passes at 63.5%; worst queue 89.9% inside its band
+eco_rev_001,eco,-0.015,,0.005,,,,7eb6895,ECO revision edit on the Sign-off 003 database: 2710 touched (2.64%); data-net slew 85 ps; hold +14.3/+10.3/+4.9 ps at SS/TT/FF; setup -14.8 ps at SS; not routed
