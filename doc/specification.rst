@@ -399,3 +399,8 @@ structure, crossings, gatesim) passed, and the RTL files are unchanged since
 commit f681cbe. From here on an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message, and the outline above
 stays as it is.
+
+The count increment of each acknowledgment bank was changed after the
+freeze, to a carry-skip incrementer, because the setup paths into the bank
+SRAMs' write data ran through a six-stage ripple (Global route 004, ECO 001).
+Its behaviour is unchanged, which a proof of the old and new bank shows.
