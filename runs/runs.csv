@@ -26,3 +26,4 @@ place_006,place,,,,,,,57c6b02,global placement only: edge strip at 60%; fill che
 eco_rev_001,eco,-0.015,,0.005,,,,7eb6895,ECO revision edit on the Sign-off 003 database: 2710 touched (2.64%); data-net slew 85 ps; hold +14.3/+10.3/+4.9 ps at SS/TT/FF; setup -14.8 ps at SS; not routed
 route_004,route,,,,,0,,98e0d30,Global route 005 routed clean in six passes (25839 3648 2585 162 13 0) in 113 min on 12 threads after 7.5 min of pin access; 33.9 GB peak; 0 antenna violations
 grt_006,grt,0.005,0.000,0.010,0,,13913,e2464ba,Placement 006 with the tree of Clock tree 004 on 3 threads; fill windows over 75% 1/45/69 after placement/tree/global route; worst tree pin 69.3 ps on the estimate; port spread 19.5 ps; 5115 hold cells (2.69%)
+signoff_004,signoff,0.005,0.000,-0.000,,0,14034,98e0d30,SIGNOFF FAIL only on stale pending rows: routing drc lvs clean; open slack (one FF hold endpoint -0.4 ps) and electrical (21 pins over 120 ps at SS); setup met at every corner without ECO; layout of Route 004 with final and GDS of e2464ba
