@@ -5,20 +5,66 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
 
+# Size up the buffers that drive constant outputs
+# Synthesis drives each constant output through a BUFx2 from a tie cell, and
+# repair_design leaves constant nets alone, so axi_awaddr[4:0] kept 125 ps
+# at SS on the estimate and 136 ps after extraction (Route 004). The swap
+# goes through the database ahead of any parasitics estimate, because
+# replace_cell here left repair_design with EST-0104 further on. Returns the
+# number of buffers resized.
+proc size_constant_outputs {master_name} {
+  set resized 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || $master eq $master_name} {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      if {$input_net eq "NULL"} {
+        continue
+      }
+      foreach driver [$input_net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster $master_name]
+          incr resized
+          break
+        }
+      }
+    }
+  }
+  puts "constant outputs: $resized buffers resized to $master_name"
+  return $resized
+}
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc $sdc_file]
 require_clean "read_sdc with the tree built" $sdc_log
 set_propagated_clock [all_clocks]
+size_constant_outputs BUFx4f_ASAP7_75t_R
 
 # Repair hold on placement parasitics
 # Case analysis is lifted so that the scan paths of shift mode are repaired
 # too. flow/hold_fix.tcl says why repair_timing -hold is not used.
 source $flow_dir/hold_fix.tcl
+# The margin is the largest shortfall seen after extraction plus the second
+# stepping's added uncertainty. With 10 ps, one FF scan-in endpoint read
+# -0.4 ps at sign-off, 10.4 ps under its target (Sign-off 004). The ECO
+# revision raises the hold uncertainty by 5 ps on the same layout, so the
+# base is repaired to 15 ps and that revision is left few hold cells to add.
+set hold_margin 15.0
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold_rounds 10.0 3 {estimate_parasitics -placement}
+repair_hold_rounds $hold_margin 3 {estimate_parasitics -placement}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize
 tee -variable legal_log [list check_placement -verbose]
@@ -53,18 +99,22 @@ if {$overflow > 0} {
 # Slew and setup are repaired against the global routes, then what is left
 # of hold at both corners. Extraction after routing read hold at FF up to
 # 8.6 ps below this estimate on the same endpoints (5.5 ps at the 1st
-# percentile of 11,562, Global route 004 against Sign-off 003), so hold is
-# repaired to 10 ps here.
+# percentile of 11,562, Global route 004 against Sign-off 003), and 10.4 ps
+# below the repair target on Route 004; see hold_margin above.
+# Extraction read slew at SS up to 1.42 times this estimate, 1.22 at the
+# 99th percentile of the 8,570 pins over 80 ps (Global route 005 against
+# Route 004), so slew is repaired to 70% of the limit (84 ps), which keeps
+# 120 ps at the largest ratio seen.
 estimate_parasitics -global_routing
 puts [format "routed estimate: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20
+repair_design -slew_margin 30
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold_rounds 10.0 2 {estimate_parasitics -global_routing}
+repair_hold_rounds $hold_margin 2 {estimate_parasitics -global_routing}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 legalize
 tee -variable legal_log [list check_placement -verbose]
