@@ -27,3 +27,4 @@ eco_rev_001,eco,-0.015,,0.005,,,,7eb6895,ECO revision edit on the Sign-off 003 d
 route_004,route,,,,,0,,98e0d30,Global route 005 routed clean in six passes (25839 3648 2585 162 13 0) in 113 min on 12 threads after 7.5 min of pin access; 33.9 GB peak; 0 antenna violations
 grt_006,grt,0.005,0.000,0.010,0,,13913,e2464ba,Placement 006 with the tree of Clock tree 004 on 3 threads; fill windows over 75% 1/45/69 after placement/tree/global route; worst tree pin 69.3 ps on the estimate; port spread 19.5 ps; 5115 hold cells (2.69%)
 signoff_004,signoff,0.005,0.000,-0.000,,0,14034,98e0d30,SIGNOFF FAIL only on stale pending rows: routing drc lvs clean; open slack (one FF hold endpoint -0.4 ps) and electrical (21 pins over 120 ps at SS); setup met at every corner without ECO; layout of Route 004 with final and GDS of e2464ba
+grt_007,grt,0.004,0.000,0.014,0,,14180,776311f,Global route 006's database with hold repaired to 15 ps and slew to 84 ps and the constant outputs on BUFx4f; 7210 hold cells (3.67%); 103 fill windows over 75% after global route
