@@ -113,3 +113,135 @@ After a core reset, wait for ``STATUS`` bit 8 (bank clear done), program
 ``CTRL`` and ``CLIENT_MASK`` only while no epoch is in flight; a write
 during traffic is refused with ``apb_pslverr``. To bring a disabled client
 back, hold the client in reset, enable it, then release it.
+
+Hand-off views
+--------------
+
+The block is delivered in two revisions of the same cell, ``ptu``. The
+second stepping is made by an ECO on the first stepping's routed database
+and keeps its flops, macros, clock tree, ports and outline, so every section
+above holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Stepping
+     - Hold uncertainty
+     - Max transition on data nets
+     - Mode SDCs
+   * - ``ptu``
+     - first
+     - 5 ps
+     - 120 ps
+     - ``ptu_func.sdc``, ``ptu_shift.sdc``
+   * - ``ptu_eco``
+     - second
+     - 10 ps
+     - 90 ps
+     - ``ptu_eco_func.sdc``, ``ptu_eco_shift.sdc``
+
+``make views`` writes the views of both revisions into ``build/views/ptu/``
+and ``build/views/ptu_eco/``. Each file name begins with the revision's
+name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - ``ptu/``
+     - ``ptu_eco/``
+     - Content
+   * - ``ptu.gds``
+     - ``ptu_eco.gds``
+     - Layout. The SRAMs are empty cells, because the SRAM models of the
+       kit have no layout.
+   * - ``ptu.lef``
+     - ``ptu_eco.lef``
+     - Abstract with the outline and pins. Every layer that the block uses
+       is blocked over the whole outline, and VDD and VSS are the M9 straps.
+   * - ``ptu_ss.lib``, ``ptu_tt.lib``, ``ptu_ff.lib``
+     - ``ptu_eco_ss.lib``, ``ptu_eco_tt.lib``, ``ptu_eco_ff.lib``
+     - Timing models of functional mode at the SS, TT and FF corners, each
+       a library of its own (``ptu_ss`` and so on) with the cell ``ptu``
+   * - ``ptu.v``, ``ptu_pg.v``
+     - ``ptu_eco.v``, ``ptu_eco_pg.v``
+     - Netlist of the final layout, and the same netlist with its VDD and
+       VSS connections
+   * - ``ptu_ss.spef``, ``ptu_tt.spef``, ``ptu_ff.spef``
+     - ``ptu_eco_ss.spef``, ``ptu_eco_tt.spef``, ``ptu_eco_ff.spef``
+     - Parasitics. ASAP7 has one set of extraction rules, so the three files
+       hold the same extraction under the name of each corner.
+   * - ``ptu_func.sdc``, ``ptu_shift.sdc``
+     - ``ptu_eco_func.sdc``, ``ptu_eco_shift.sdc``
+     - Constraints of functional and scan shift mode, each in one file
+   * - ``reports/``
+     - ``reports/``
+     - Clock latency of each timing model (``clock_latency_ss.txt`` and so
+       on), and the models as read back (``liberty_check.txt``)
+
+Read each timing model only in the session of the top for that corner. The
+models are written one corner to a session, and the check after them
+requires every clocked output to be faster at FF than at TT, and at TT than
+at SS. A model holds no derate, clock uncertainty, transition limit, port
+delay, load or input driver, and the top applies its own. Apply the hold
+uncertainty and transition limit of the stepping (table above) at the top as
+well, because the checks in the model do not include them. Scan shift has no
+model. Time it with the netlist, a SPEF and the shift SDC.
+
+Use the ``func`` SDC of the revision in functional mode and the ``shift``
+SDC in scan shift (see Scan). The SDCs of the ECO revision contain the base
+SDC that they extend, so no file needs another. They time the block in its
+layout, with the netlist and SPEF of the same revision. Set
+``::clock_tree_built`` to 1 before you read one, because the port delays
+count from the mean clock arrival at the block's registers (see Timing
+budgets), which ``at_mean_arrival`` of the installed
+``/opt/signoff/sdc.tcl`` finds in the propagated tree.
+
+The clock tree of the top must allow for the clock latency of the block.
+The models hold it as clock-tree arcs on ``clk_core`` and ``clk_apb``, from
+the earliest to the latest clock pin of a register or SRAM. The table gives
+the rising edge without derates, from Route 004 (the layout of commit
+98e0d30). The latest ``clk_core`` pin is the clock of a scoreboard bank SRAM
+at every corner. The mean at the flops is the arrival from which the budgets
+count. These figures will be renewed from ``reports/`` after the final run,
+and those of the ECO revision are read from ``ptu_eco/reports/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest pin
+     - Latest pin
+     - Mean at the flops
+   * - ``clk_core``
+     - SS
+     - 323.8 ps
+     - 419.0 ps
+     - 371.7 ps
+   * - ``clk_core``
+     - TT
+     - 238.2 ps
+     - 311.3 ps
+     - 273.9 ps
+   * - ``clk_core``
+     - FF
+     - 185.5 ps
+     - 250.2 ps
+     - 217.7 ps
+   * - ``clk_apb``
+     - SS
+     - 169.5 ps
+     - 183.1 ps
+     - 175.4 ps
+   * - ``clk_apb``
+     - TT
+     - 129.9 ps
+     - 140.4 ps
+     - 134.3 ps
+   * - ``clk_apb``
+     - FF
+     - 107.9 ps
+     - 116.8 ps
+     - 111.6 ps
