@@ -3,6 +3,7 @@
 CHECK_DB ?= $(BUILD)/pnr/6_final.odb
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
+OWN_CHECK_REVISION ?= ptu
 CHECK_SESSIONS := ss_func ss_shift tt_func tt_shift ff_func ff_shift
 
 .PHONY: own-checks
@@ -18,5 +19,5 @@ $(CHECK_DIR)/%.txt: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	-OWN_CHECK_CORNER=$(word 1,$(subst _, ,$*)) OWN_CHECK_MODE=$(word 2,$(subst _, ,$*)) \
-	  OWN_CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) PNR_THREADS=$(CHECK_THREADS) \
+	  OWN_CHECK_DIR=$(CHECK_DIR) CHECK_DB=$(CHECK_DB) PNR_THREADS=$(CHECK_THREADS) OWN_CHECK_REVISION=$(OWN_CHECK_REVISION) \
 	  $(OPENROAD) -log $(CHECK_DIR)/$*.log scripts/own_checks.tcl | grep -E '^(own checks|FAIL)'

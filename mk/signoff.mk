@@ -1,22 +1,37 @@
-# Full sign-off
+# Full sign-off of both revisions
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/ptu
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/ptu_eco
 # --record renews runs/signoff.csv from this run (CI cannot record)
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
+# Two sign-off runs share the machine
+SIGNOFF_CORES ?= 7
+BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
+ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
+SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS)
 STEP_DIR := $(BUILD)/signoff_steps
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-base signoff-eco signoff-run signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco
 
 # Run every step side by side, then fail if any did
 # Each step runs even when another fails, so that one run lists every miss.
 # Its log and exit status go to $(STEP_DIR).
-signoff: gds
+signoff: gds $(ECO_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
+
+signoff-base: gds
+	@$(MAKE) --no-print-directory run-steps STEPS="$(BASE_STEPS)"
+
+signoff-eco: $(ECO_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_STEPS)"
+
+.PHONY: run-steps
+run-steps:
 	@rm -rf $(STEP_DIR)
 	@mkdir -p $(STEP_DIR)
-	@$(MAKE) --no-print-directory -j$(words $(SIGNOFF_STEPS)) $(addprefix step-,$(SIGNOFF_STEPS))
-	@cat $(addprefix $(STEP_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
-	@! grep -qv ' 0$$' $(addprefix $(STEP_DIR)/,$(addsuffix .status,$(SIGNOFF_STEPS)))
+	@$(MAKE) --no-print-directory -j$(words $(STEPS)) $(addprefix step-,$(STEPS))
+	@cat $(addprefix $(STEP_DIR)/,$(addsuffix .status,$(STEPS)))
+	@! grep -qv ' 0$$' $(addprefix $(STEP_DIR)/,$(addsuffix .status,$(STEPS)))
 
 step-%:
 	@echo "signoff step $* started"
@@ -24,4 +39,18 @@ step-%:
 	@cat $(STEP_DIR)/$*.status
 
 signoff-run:
-	signoff run signoff/ptu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/ptu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-run-eco:
+	signoff run signoff/ptu_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Run the base revision's own checks on the ECO revision
+scan-sim-eco:
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO_DIR)/6_final.v GATESIM_DIR=$(BUILD)/gatesim_eco
+
+reset-sim-eco:
+	@$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(ECO_DIR)/6_final.v GATESIM_DIR=$(BUILD)/gatesim_eco
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks CHECK_DB=$(ECO_DIR)/6_final.odb CHECK_DIR=$(BUILD)/checks_eco \
+	  OWN_CHECK_REVISION=ptu_eco

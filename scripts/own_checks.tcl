@@ -49,6 +49,12 @@ switch $parasitics {
 # gets a folder of its own and never touches the flow's.
 set ::env(PNR_DIR) [file join $check_dir $session]
 set ::env(PNR_SDC) [file join $project_dir constraints ptu_$mode.sdc]
+set revision [expr {[info exists ::env(OWN_CHECK_REVISION)] ? $::env(OWN_CHECK_REVISION) : "ptu"}]
+if {$revision ni {ptu ptu_eco}} {
+  puts "FAIL: OWN_CHECK_REVISION is $revision, not ptu or ptu_eco"
+  exit 1
+}
+puts "own checks $session: revision $revision"
 
 # Hold the scan enable at the scan flops alone in shift mode
 # The kit's ICG view passes no rising edge with SE held at 1, so the shift
@@ -69,6 +75,27 @@ if {$mode eq "shift"} {
   set copy [file join $::env(PNR_DIR) ptu_shift_flops.sdc]
   set copy_file [open $copy w]
   puts -nonewline $copy_file [string map [list $held $flops] $text]
+  close $copy_file
+  set ::env(PNR_SDC) $copy
+}
+
+# Add the second stepping's limits
+# The ECO SDC sources the base SDC and adds its own lines, which follow the
+# (possibly rewritten) base SDC in a run-time copy.
+if {$revision eq "ptu_eco"} {
+  file mkdir $::env(PNR_DIR)
+  set eco_sdc [file join $project_dir constraints ptu_eco_$mode.sdc]
+  set source_file [open $eco_sdc]
+  set eco_lines [lsearch -all -inline -not -regexp [split [read $source_file] "\n"] {^\s*(#|source\s|$)}]
+  close $source_file
+  if {[llength $eco_lines] == 0} {
+    puts "FAIL: $eco_sdc adds no lines to the base SDC"
+    exit 1
+  }
+  set copy [file join $::env(PNR_DIR) ptu_eco_${mode}_checks.sdc]
+  set copy_file [open $copy w]
+  puts $copy_file "source $::env(PNR_SDC)"
+  puts $copy_file [join $eco_lines "\n"]
   close $copy_file
   set ::env(PNR_SDC) $copy
 }
