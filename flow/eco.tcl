@@ -23,6 +23,18 @@ set_propagated_clock [all_clocks]
 puts [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
+# Start incremental routing
+eco_start_global_route
+
+# Repair transition on data nets
+# The global route stage aims at 84 ps, which kept 120 ps at the largest
+# ratio of extracted to estimated slew seen so far. Any pin still over
+# 115 ps is repaired here, short of the limit because the split nets are
+# timed without wires.
+set_max_transition 115 [current_design]
+repair_slew 4
+set_max_transition 120 [current_design]
+
 # Speed up failing setup paths
 set faster [swap_rounds max SL slack_min 15.0 8]
 
@@ -30,29 +42,25 @@ set faster [swap_rounds max SL slack_min 15.0 8]
 set slower [swap_rounds min R slack_max 30.0 4]
 
 # Insert hold cells where no swap is left
-# The misses that remain run from input ports to RVT edge registers. Each
-# endpoint is repaired to 5 ps above zero. With two corners loaded, this
+# Each endpoint under 2 ps gets cells. With two corners loaded, this
 # session reads hold 0.5 to 1.5 ps worse than sign-off's one-corner
 # sessions, and the new nets are timed without wires, which also reads
-# hold low. Read back one corner at a time, the repaired trial kept +5.0 ps
-# at FF and +8.1 ps at SS (runs/, ECO revision 001). Case analysis is
-# lifted so that the scan paths of shift mode are repaired too. New cells
-# get hold_fix names after the highest in the database.
-eco_start_global_route
+# hold low, so 2 ps is enough for sign-off. The global route stage has
+# repaired to 15 ps already, and every cell added here costs a detailed
+# route of the whole design. Case analysis is lifted so that the scan
+# paths of shift mode are repaired too. New cells get hold_fix names after
+# the highest in the database.
 set ::hold_fix_count [eco_next_index hold_fix_]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold_rounds 5.0 3 {}
+repair_hold_rounds 2.0 3 {}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Give back setup that the hold cells took
 set added [dict get [eco_changes $snapshot] added]
 set backed_out [eco_back_out_hold $added 10.0]
 
-# Legalize the hold cells alone
-set moved [eco_legalize $snapshot]
-if {[llength $moved] > 0} {
-  fail "eco: legalization moved [llength $moved] start cells, first [lindex $moved 0]"
-}
+# Legalize the new and resized cells alone
+legalize_with_reverts $snapshot
 tee -variable legal_log [list check_placement -verbose]
 require_clean "check_placement after the ECO" $legal_log
 global_connect

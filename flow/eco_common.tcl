@@ -341,7 +341,169 @@ proc eco_detail_route {report_dir} {
 # adjustment, so that the new nets see the same capacities.
 proc eco_start_global_route {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.60
+  set_global_routing_layer_adjustment M3 0.55
+  set_global_routing_layer_adjustment M4 0.40
+  set_global_routing_layer_adjustment M5-M7 0.10
   set_macro_extension 2
   global_route -start_incremental
+}
+
+# Repair transition on data nets
+# A driver of a data net over the limit first takes the next faster
+# threshold flavour (RVT to LVT, LVT to SLVT), which keeps its footprint and
+# wiring, so the net needs no routing. A driver still over the limit in a
+# later round gets the next drive strength of its own cell and flavour. A
+# flop, an SRAM, a cell at its largest size or a cell in a fence keeps its
+# size and gets a BUFx4 behind it, which takes over the net. Pins of the
+# clock network are left to the tree, and clock tree and hold cells keep
+# their flavour. The new nets carry no parasitics until they are routed, so
+# callers aim below the limit.
+proc drive_strength {master_name} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family whole fraction fast flavour]} {
+    return ""
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]") + ($fast eq "" ? 0.0 : 0.01)}]
+  return [list "${family}_$flavour" $strength]
+}
+
+proc strength_table {} {
+  set table {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if {[string match *x1p* $name] || [string match *xp* $name]} {
+        continue
+      }
+      set entry [drive_strength $name]
+      if {$entry ne ""} {
+        dict lappend table [lindex $entry 0] [list [lindex $entry 1] $name]
+      }
+    }
+  }
+  return $table
+}
+
+proc next_size {table master_name} {
+  set entry [drive_strength $master_name]
+  if {$entry eq "" || ![dict exists $table [lindex $entry 0]]} {
+    return ""
+  }
+  foreach candidate [lsort -real -index 0 [dict get $table [lindex $entry 0]]] {
+    if {[lindex $candidate 0] > [lindex $entry 1]} {
+      return [lindex $candidate 1]
+    }
+  }
+  return ""
+}
+
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $text] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+proc buffer_driver {iterm} {
+  set block [ord::get_db_block]
+  set buffer_name "slew_fix_$::slew_fix_count"
+  incr ::slew_fix_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set driver_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $iterm disconnect
+  $iterm connect $driver_net
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+}
+
+proc repair_slew {rounds} {
+  set block [ord::get_db_block]
+  set table [strength_table]
+  set ::slew_fix_count [eco_next_index slew_fix_]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [sta::is_clock $pin]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+          dict set drivers [[$iterm getInst] getName] $iterm
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    set swapped 0
+    set resized 0
+    set buffered 0
+    dict for {name iterm} $drivers {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set flop [expr {[$master isSequential] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+      set twin ""
+      if {[regexp {_ASAP7_75t_(R|L)$} [$master getName] -> flavour]} {
+        set twin [flavour_twin [$master getName] [dict get {R L L SL} $flavour]]
+      }
+      if {![$master isBlock] && !$flop && $twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"
+          && ![string match clkbuf* $name] && ![string match hold_fix* $name]} {
+        replace_cell $name $twin
+        incr swapped
+        continue
+      }
+
+      set bigger [next_size $table [$master getName]]
+      if {![$master isBlock] && !$flop && $bigger ne "" && [$inst getGroup] eq "NULL"} {
+        replace_cell $name $bigger
+        incr resized
+        continue
+      }
+
+      buffer_driver $iterm
+      incr buffered
+    }
+    puts [format "slew repair: round %d, %d drivers, %d swapped, %d resized, %d buffered, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [dict size $drivers] $swapped $resized $buffered [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+}
+
+# Legalize the new and resized cells, putting back what moved
+# A resized cell that finds no room in place is moved by the legalizer. It
+# gets its old size and place back, and a BUFx4 behind it instead. The new
+# cells are then legalized again, which moves fewer resized cells each round
+# (383, 162, 54, 22 and 9 in the trial).
+proc legalize_with_reverts {snapshot} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 12} {incr round} {
+    set moved [eco_legalize $snapshot 0]
+    if {[llength $moved] == 0} {
+      return
+    }
+    foreach name $moved {
+      lassign [dict get $snapshot $name] master_name x y orient
+      replace_cell $name $master_name
+      set inst [$block findInst $name]
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          buffer_driver $iterm
+        }
+      }
+    }
+    puts "eco revision: round $round, [llength $moved] resized cells moved, their old size put back and a buffer added"
+  }
+  fail "eco revision: legalization still moves start cells after 12 rounds"
 }
