@@ -214,5 +214,38 @@ if {$kind eq "congestion"} {
   }
 }
 
+if {$kind eq "touched"} {
+  # Load the base revision
+  # The kinds come from eco_changes, so that this picture and make eco-count
+  # agree on every instance.
+  source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+  if {![info exists ::env(PICTURE_BASE_DB)] || ![file exists $::env(PICTURE_BASE_DB)]} {
+    error "PICTURE_BASE_DB is not set or its database is missing"
+  }
+  puts "picture data: reading base $::env(PICTURE_BASE_DB)"
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(PICTURE_BASE_DB)
+  set snapshot [eco_snapshot [[$base_db getChip] getBlock]]
+  set changes [eco_changes $snapshot $block]
+  eco_report_changes "picture data" $snapshot $changes
+  puts $out "base [dict size $snapshot]"
+  puts $out "removed [llength [dict get $changes removed]]"
+
+  # Write the touched cells
+  # Added cells are split by the names that the hold and transition repairs
+  # give them.
+  foreach change {added resized swapped moved} {
+    foreach name [dict get $changes $change] {
+      set label $change
+      if {$change eq "added" && [string match hold_fix_* $name]} {
+        set label hold
+      } elseif {$change eq "added" && [string match slew_fix_* $name]} {
+        set label slew
+      }
+      puts $out "touched $label [microns [[$block findInst $name] getBBox]]"
+    }
+  }
+}
+
 close $out
 puts "picture data: wrote $data_file"

@@ -213,6 +213,52 @@ if kind == "violations":
         y -= 4.5
         text(text_layer, f"{count:>6,}  {rule}", legend_x, y, 2.5)
 
+if kind == "touched":
+    if "base" not in records:
+        raise RuntimeError(f"{data_file} has no base revision count, so it was not written for touched cells")
+
+    # Mark the touched cells by kind
+    # Each cell is drawn as a square of at least 1.6 um about its centre,
+    # because a true outline 0.27 um high would not show at this scale.
+    kinds = [
+        ("hold", "hold cells hold_fix_*", 0xe15759),
+        ("slew", "transition buffers slew_fix_*", 0x4e79a7),
+        ("added", "other added cells", 0xb07aa1),
+        ("resized", "resized", 0xf28e2b),
+        ("swapped", "threshold flavour swapped", 0x59a14f),
+        ("moved", "moved", 0x222222),
+    ]
+    core_layer = layer("CORE", 0xffffff, 0x808080, 1, 1)
+    kind_layers = {name: layer(name, colour) for name, _, colour in kinds}
+    marker = 1.6
+    counts = collections.Counter()
+    for name, *coordinates in records["touched"]:
+        x0, y0, x1, y1 = [float(value) for value in coordinates]
+        half_width = max(marker, x1 - x0) / 2
+        half_height = max(marker, y1 - y0) / 2
+        x = (x0 + x1) / 2
+        y = (y0 + y1) / 2
+        box(kind_layers[name], x - half_width, y - half_height, x + half_width, y + half_height)
+        counts[name] += 1
+    box(core_layer, *frame["core"])
+    touched = sum(counts.values())
+    outline(0.0, f"ptu ECO revision: {touched:,} instances touched against the base revision")
+
+    base = int(records["base"][0][0])
+    removed = int(records["removed"][0][0])
+    y = die[3] - 6.0
+    text(text_layer, "Touched cells", legend_x, y, 3.5)
+    for name, label, _ in kinds:
+        y -= 6.0
+        swatch(kind_layers[name], f"{label} ({counts[name]:,})", legend_x, y)
+    y -= 10.0
+    for line in (f"{touched:,} of {base:,} base instances ({100.0 * touched / base:.2f}%)",
+                 f"{removed:,} base instances removed",
+                 "Fill cells are left out.",
+                 f"Markers are {marker} um squares."):
+        text(text_layer, line, legend_x, y, 3.0)
+        y -= 5.0
+
 # Style the layers, the first on top
 # The view draws the last layer of its list on top, so the list is reversed.
 view = pya.LayoutView()
@@ -238,5 +284,10 @@ view.max_hier()
 extent = top.dbbox().enlarged(3.0, 3.0)
 image_width = 1100
 image_height = round(image_width * extent.height() / extent.width())
-view.save_image_with_options(image_file, image_width, image_height, 0, 1, 0, extent, False)
+
+# Oversample the touched picture
+# Its legend holds small counts, and the slashed zero of the default font
+# reads as an eight without smoothing.
+oversampling = 3 if kind == "touched" else 1
+view.save_image_with_options(image_file, image_width, image_height, 0, oversampling, 0, extent, False)
 print(f"picture: wrote {image_file}, {image_width} x {image_height}, {os.path.getsize(image_file)} bytes")

@@ -50,6 +50,15 @@ eco-count: $(ECO_DIR)/6_final.odb
 	ECO_COUNT_BASE=$(PNR_DIR)/6_final.odb ECO_COUNT_DB=$(ECO_DIR)/6_final.odb \
 	  $(OPENROAD) -log $(ECO_DIR)/eco_count.log scripts/eco_count.tcl
 
+# Draw the cells that the ECO touched
+.PHONY: picture-eco
+picture-eco: runs/ptu_eco_touched.png
+runs/ptu_eco_touched.png: $(ECO_DIR)/6_final.odb $(PNR_DIR)/6_final.odb flow/picture_data.tcl flow/picture_map.py flow/eco_common.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_BASE_DB=$(PNR_DIR)/6_final.odb PICTURE_KIND=touched PICTURE_DATA=$(PICTURE_DIR)/ptu_eco_touched.txt \
+	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_eco_touched.log flow/picture_data.tcl
+	klayout -zz -r flow/picture_map.py -rd kind=touched -rd data_file=$(PICTURE_DIR)/ptu_eco_touched.txt -rd image_file=$@
+
 # Check that each ECO SDC is its base SDC with the two new limits
 # Comments and blank lines aside, the file must hold exactly these lines.
 eco-sdc-check:
