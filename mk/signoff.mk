@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 7
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
 SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS)
-STEP_DIR := $(BUILD)/signoff_steps
+STEP_DIR ?= $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-base signoff-eco signoff-run signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco
 
@@ -17,13 +17,14 @@ STEP_DIR := $(BUILD)/signoff_steps
 # Each step runs even when another fails, so that one run lists every miss.
 # Its log and exit status go to $(STEP_DIR).
 signoff: gds $(ECO_DIR)/6_final.gds
-	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)"
+	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)" STEP_DIR=$(STEP_DIR)
 
+# Sign off one revision, with its steps' logs in a folder of its own
 signoff-base: gds
-	@$(MAKE) --no-print-directory run-steps STEPS="$(BASE_STEPS)"
+	@$(MAKE) --no-print-directory run-steps STEPS="$(BASE_STEPS)" STEP_DIR=$(STEP_DIR)_base
 
 signoff-eco: $(ECO_DIR)/6_final.gds
-	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_STEPS)"
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_STEPS)" STEP_DIR=$(STEP_DIR)_eco
 
 .PHONY: run-steps
 run-steps:
