@@ -28,12 +28,11 @@ eco_start_global_route
 
 # Repair transition on data nets
 # The global route stage aims at 84 ps, which kept 120 ps at the largest
-# ratio of extracted to estimated slew seen so far. Any pin still over
-# 115 ps is repaired here, short of the limit because the split nets are
-# timed without wires.
-set_max_transition 115 [current_design]
+# ratio of extracted to estimated slew seen so far. This session reads the
+# same extraction as sign-off, so only pins over the limit are repaired,
+# because every repair that moves a pin costs a detailed route of the
+# whole design.
 repair_slew 4
-set_max_transition 120 [current_design]
 
 # Speed up failing setup paths
 set faster [swap_rounds max SL slack_min 15.0 8]
@@ -42,17 +41,16 @@ set faster [swap_rounds max SL slack_min 15.0 8]
 set slower [swap_rounds min R slack_max 30.0 4]
 
 # Insert hold cells where no swap is left
-# Each endpoint under 2 ps gets cells. With two corners loaded, this
+# Each endpoint under 1 ps gets cells. With two corners loaded, this
 # session reads hold 0.5 to 1.5 ps worse than sign-off's one-corner
 # sessions, and the new nets are timed without wires, which also reads
-# hold low, so 2 ps is enough for sign-off. The global route stage has
-# repaired to 15 ps already, and every cell added here costs a detailed
-# route of the whole design. Case analysis is lifted so that the scan
-# paths of shift mode are repaired too. New cells get hold_fix names after
-# the highest in the database.
+# hold low. The global route stage has repaired to 15 ps already, and every
+# cell added here costs a detailed route of the whole design. Case analysis
+# is lifted so that the scan paths of shift mode are repaired too. New
+# cells get hold_fix names after the highest in the database.
 set ::hold_fix_count [eco_next_index hold_fix_]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_hold_rounds 2.0 3 {}
+repair_hold_rounds 1.0 3 {}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Give back setup that the hold cells took

@@ -503,7 +503,7 @@ proc legalize_with_reverts {snapshot} {
         }
       }
     }
-    puts "eco revision: round $round, [llength $moved] resized cells moved, their old size put back and a buffer added"
+    puts "eco legalize: round $round, [llength $moved] resized cells moved, their old size put back and a buffer added"
   }
-  fail "eco revision: legalization still moves start cells after 12 rounds"
+  fail "eco legalize: start cells still move after 12 rounds"
 }
