@@ -28,3 +28,4 @@ route_004,route,,,,,0,,98e0d30,Global route 005 routed clean in six passes (2583
 grt_006,grt,0.005,0.000,0.010,0,,13913,e2464ba,Placement 006 with the tree of Clock tree 004 on 3 threads; fill windows over 75% 1/45/69 after placement/tree/global route; worst tree pin 69.3 ps on the estimate; port spread 19.5 ps; 5115 hold cells (2.69%)
 signoff_004,signoff,0.005,0.000,-0.000,,0,14034,98e0d30,SIGNOFF FAIL only on stale pending rows: routing drc lvs clean; open slack (one FF hold endpoint -0.4 ps) and electrical (21 pins over 120 ps at SS); setup met at every corner without ECO; layout of Route 004 with final and GDS of e2464ba
 grt_007,grt,0.004,0.000,0.014,0,,14180,776311f,Global route 006's database with hold repaired to 15 ps and slew to 84 ps and the constant outputs on BUFx4f; 7210 hold cells (3.67%); 103 fill windows over 75% after global route
+route_005,route,,,,,0,,776311f,Global route 007 routed clean in six passes (24814 3506 2518 153 3 0) in 90 min on 12 threads after 6.5 min of pin access; 32.7 GB peak
