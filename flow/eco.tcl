@@ -23,9 +23,6 @@ set_propagated_clock [all_clocks]
 puts [format "routed: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# Start incremental routing
-eco_start_global_route
-
 # Repair transition on data nets
 # The global route stage aims at 84 ps, which kept 120 ps at the largest
 # ratio of extracted to estimated slew seen so far. This session reads the
@@ -70,8 +67,8 @@ eco_report_changes "eco touched" $snapshot $changes
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), on the
 # guides that this one saves with the database.
 set nets [eco_touched_nets $changes]
-puts "eco route: [eco_destroy_wires $nets] of [llength $nets] touched nets unrouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_grt_congestion.rpt
+set destroyed [eco_global_route $nets $report_dir/eco_grt_congestion.rpt]
+puts "eco route: $destroyed of [llength $nets] touched nets unrouted"
 
 set summary [format "wns_ns=%.3f tns_ns=%.3f hold_ns=%.3f to_slvt=%d to_rvt=%d hold_cells=%d backed_out=%d" \
   [expr {[sta::worst_slack -max] / 1000.0}] [expr {[sta::total_negative_slack -max] / 1000.0}] \

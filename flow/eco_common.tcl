@@ -336,10 +336,15 @@ proc eco_detail_route {report_dir} {
   }
 }
 
-# Start incremental global routing
-# Call before the first edit, with the global route stage's layers and
-# adjustment, so that the new nets see the same capacities.
-proc eco_start_global_route {} {
+# Route the touched nets globally
+# Incremental global routing starts after every edit, with the global route
+# stage's layers and adjustments. Started before the edits, it took the
+# wires off every net of a threshold-swapped cell at its end (52 nets for 24
+# swaps on Route 005), and those nets then cost a detailed route of the
+# whole design. Each touched net is marked for the global router by taking
+# one pin off and back on, and loses its wires. Returns the number of nets
+# whose wires were removed.
+proc eco_global_route {nets report_file} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2 0.60
   set_global_routing_layer_adjustment M3 0.55
@@ -347,6 +352,16 @@ proc eco_start_global_route {} {
   set_global_routing_layer_adjustment M5-M7 0.10
   set_macro_extension 2
   global_route -start_incremental
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set destroyed [eco_destroy_wires $nets]
+  global_route -end_incremental -congestion_report_file $report_file
+  return $destroyed
 }
 
 # Repair transition on data nets

@@ -28,9 +28,8 @@ proc report_state {label} {
 }
 report_state "base revision"
 
-# Free the rows and start incremental routing
+# Free the rows
 remove_fillers
-eco_start_global_route
 
 # Repair transition on data nets
 set_max_transition 85 [current_design]
@@ -83,8 +82,8 @@ if {$share >= 4.0} {
 
 # Route the touched nets globally
 set nets [eco_touched_nets $changes]
-puts "eco route: [eco_destroy_wires $nets] of [llength $nets] touched nets unrouted"
-global_route -end_incremental -congestion_report_file $report_dir/eco_grt_congestion.rpt
+set destroyed [eco_global_route $nets $report_dir/eco_grt_congestion.rpt]
+puts "eco route: $destroyed of [llength $nets] touched nets unrouted"
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.rpt
