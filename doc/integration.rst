@@ -201,11 +201,11 @@ budgets), which ``at_mean_arrival`` of the installed
 The clock tree of the top must allow for the clock latency of the block.
 The models hold it as clock-tree arcs on ``clk_core`` and ``clk_apb``, from
 the earliest to the latest clock pin of a register or SRAM. The table gives
-the rising edge without derates, from Route 004 (the layout of commit
-98e0d30). The latest ``clk_core`` pin is the clock of a scoreboard bank SRAM
-at every corner. The mean at the flops is the arrival from which the budgets
-count. These figures will be renewed from ``reports/`` after the final run,
-and those of the ECO revision are read from ``ptu_eco/reports/``.
+the rising edge without derates, from the views of Route 005 (the first
+stepping, Sign-off 006), together with the mean arrival at the port
+registers that ``signoff`` measured with its derates, from which the
+budgets count. The
+second stepping keeps the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -214,34 +214,34 @@ and those of the ECO revision are read from ``ptu_eco/reports/``.
      - Corner
      - Earliest pin
      - Latest pin
-     - Mean at the flops
+     - Mean at the port registers
    * - ``clk_core``
      - SS
-     - 323.8 ps
-     - 419.0 ps
-     - 371.7 ps
+     - 365.2 ps
+     - 436.2 ps
+     - 414.6 ps
    * - ``clk_core``
      - TT
-     - 238.2 ps
-     - 311.3 ps
-     - 273.9 ps
+     - 261.5 ps
+     - 319.8 ps
+     - 301.0 ps
    * - ``clk_core``
      - FF
-     - 185.5 ps
-     - 250.2 ps
-     - 217.7 ps
+     - 201.5 ps
+     - 254.8 ps
+     - 236.8 ps
    * - ``clk_apb``
      - SS
-     - 169.5 ps
-     - 183.1 ps
-     - 175.4 ps
+     - 160.7 ps
+     - 172.6 ps
+     - 177.9 ps
    * - ``clk_apb``
      - TT
-     - 129.9 ps
-     - 140.4 ps
-     - 134.3 ps
+     - 121.9 ps
+     - 130.9 ps
+     - 133.4 ps
    * - ``clk_apb``
      - FF
+     - 100.3 ps
      - 107.9 ps
-     - 116.8 ps
-     - 111.6 ps
+     - 109.2 ps

@@ -29,3 +29,5 @@ grt_006,grt,0.005,0.000,0.010,0,,13913,e2464ba,Placement 006 with the tree of Cl
 signoff_004,signoff,0.005,0.000,-0.000,,0,14034,98e0d30,SIGNOFF FAIL only on stale pending rows: routing drc lvs clean; open slack (one FF hold endpoint -0.4 ps) and electrical (21 pins over 120 ps at SS); setup met at every corner without ECO; layout of Route 004 with final and GDS of e2464ba
 grt_007,grt,0.004,0.000,0.014,0,,14180,776311f,Global route 006's database with hold repaired to 15 ps and slew to 84 ps and the constant outputs on BUFx4f; 7210 hold cells (3.67%); 103 fill windows over 75% after global route
 route_005,route,,,,,0,,776311f,Global route 007 routed clean in six passes (24814 3506 2518 153 3 0) in 90 min on 12 threads after 6.5 min of pin access; 32.7 GB peak
+signoff_005,signoff,0.010,0.000,0.005,,0,14180,e69cc7d,SIGNOFF FAIL only on the stale pending rows of slack and electrical: every item passed; setup +10.2/+125.1/+186.5 ps hold +26.4/+16.8/+4.9 ps SS/TT/FF; worst slew 107.2 ps; own checks pass (tree 78.1 ps at SS); routed ECO made 24 swaps and no routing
+eco_rev_003,eco,0.010,0.000,0.003,,,,e69cc7d,ECO revision edit on Route 005: 209 touched (0.20%: 48 added 31 resized 130 swapped); 96 nets to route; detailed route killed for memory beside Sign-off 005 then stopped in its second pass (1350 markers after the first 25-min pass)
