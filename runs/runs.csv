@@ -31,3 +31,4 @@ grt_007,grt,0.004,0.000,0.014,0,,14180,776311f,Global route 006's database with 
 route_005,route,,,,,0,,776311f,Global route 007 routed clean in six passes (24814 3506 2518 153 3 0) in 90 min on 12 threads after 6.5 min of pin access; 32.7 GB peak
 signoff_005,signoff,0.010,0.000,0.005,,0,14180,e69cc7d,SIGNOFF FAIL only on the stale pending rows of slack and electrical: every item passed; setup +10.2/+125.1/+186.5 ps hold +26.4/+16.8/+4.9 ps SS/TT/FF; worst slew 107.2 ps; own checks pass (tree 78.1 ps at SS); routed ECO made 24 swaps and no routing
 eco_rev_003,eco,0.010,0.000,0.003,,,,e69cc7d,ECO revision edit on Route 005: 209 touched (0.20%: 48 added 31 resized 130 swapped); 96 nets to route; detailed route killed for memory beside Sign-off 005 then stopped in its second pass (1350 markers after the first 25-min pass)
+signoff_006,signoff,0.010,0.000,0.005,,0,14180,e69cc7d,SIGNOFF PASS ptu (28 passed) on Route 005 after the stale pending rows were removed; scan shift reset chains and own checks pass
