@@ -25,6 +25,9 @@ uncertainty, 90 ps of transition) with the base's extraction::
 
 The base's 15 ps hold repair at global route left the second stepping 2
 endpoints to repair, and the transition repair was mostly threshold swaps.
+``runs/ptu_eco_touched.png`` shows the touched cells, drawn from this edit
+database by the scripts of ``make picture-eco`` (whose rule wants the
+routed final database, which does not exist).
 
 .. list-table::
    :header-rows: 1

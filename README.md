@@ -10,81 +10,68 @@ ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 12 SRAM macros.
 
 ![Routed layout](runs/ptu_routed.png)
 
-The routed layout of Route 004, the first clean route (`make
-picture-routed`). The placed cells by unit (`runs/ptu_placed.png`,
-Placement 005) and the global router's usage per GCell
-(`runs/ptu_congestion.png`, Global route 005, where the layer adjustments
-count as used) come from `make pictures`; `runs/ptu_violations.png` keeps
-the 16,337 markers of Route 003, since Route 004 ended with none.
+The routed layout of Route 005, the first stepping's final layout (`make
+picture-routed`). `runs/ptu_eco_touched.png` marks the 209 cells that the ECO
+revision's edit touched (drawn from its unrouted edit database by the scripts
+of `make picture-eco`, ECO revision 003), `runs/ptu_placed.png` shows the placed cells by unit,
+`runs/ptu_congestion.png` the global router's usage per GCell, and
+`runs/ptu_violations.png` the 16,337 router markers of Route 003, since the
+later routes ended with none.
 
-## Status
+## Release 1.0
 
-The design is not signed off, and neither revision has been signed off.
-The latest sign-off run (runs/, Sign-off 004) ran every step of `make
-signoff` on Route 004, the first clean route, made by the flow of commit
-98e0d30 and finished (fill, GDS) by that of e2464ba without the routed ECO
-stage, whose detailed route was stopped (ECO 002). Its verdict was SIGNOFF
-FAIL, but routing, DRC and LVS failed only on their stale pending rows,
-which are now removed: 0 routing markers, 0 DRC markers and 0 LVS shorts.
-Two checks are open: slack (one hold endpoint at FF, -0.4 ps) and
-electrical (21 pins over 120 ps at SS). The own clock-tree slew check fails
-at 90 ps. `signoff/pending` lists each miss with its figure. The ECO
-revision (`signoff/ptu_eco.toml`) has not been run through `signoff`.
+The first stepping, `ptu`, is signed off: Sign-off 006 gave SIGNOFF PASS
+(28 checks passed, none failed) on Route 005, and the project's own checks
+passed on it. The second stepping, `ptu_eco`, is not signed off. Its edit on
+the first stepping's final database touched 209 instances (0.20%), but its
+detailed route was stopped in its second pass for session time, so it has no
+routed database, GDS or `signoff` run (ECO revision 003). Release 1.0 is
+therefore not made, and `signoff run --release` was run on neither
+configuration. `signoff/pending` is empty (removed), because the last run of
+`signoff/ptu.toml` failed nothing; `signoff/ptu_eco.toml` has not been run.
 
-Since Route 004, the committed flow has changed in global placement (the
-edge strip at 60%, Placement 006) and in the clock tree (Clock tree 004);
-both went through global routing (Global route 006) but not yet through
-routing and sign-off.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | `ptu`, first stepping | `ptu_eco`, second stepping |
 |---|---|---|---|
-| PTE writes per cycle, workload | at least 0.99 | 0.999 | Sign-off 004, `bench` |
-| Invalidations per cycle, workload | at least 0.99 | 0.991 | Sign-off 004, `bench` |
-| Last acknowledgment to completion | at most 8 cycles | 6 cycles | Sign-off 004, `bench` |
-| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass | Sign-off 004 |
-| Cells | ceiling 100,000 | 79,167 synthesized | Sign-off 004, `size` |
-| Core and die outline | die area at most 31,600 um2, aspect 1.55 to 1.65 | die 224.100 x 140.940 um (31,585 um2, 1.59), core 221.940 x 138.780 um | floorplan check; Sign-off 004 |
-| Cell area, utilization | 50% at the start | 14,033.6 um2; 61.9% of the core, 54.4% of the area free of macros | Sign-off 004, own checks |
-| Setup, func, SS / TT / FF | 0 | +5.3 ps / +122.7 ps / +187.5 ps | Sign-off 004, `slack` |
-| Setup, shift, SS | 0 | +5,051 ps | Sign-off 004, `slack` |
-| Hold, func and shift, SS / TT / FF | 0 | +14.1 ps / +7.4 ps / -0.4 ps (1 endpoint) | Sign-off 004, `slack` |
-| Slew, SS / TT / FF | 120 ps | 21 / 0 / 0 pins over, worst 135.9 ps at `axi_awaddr[0]` | Sign-off 004, `electrical` |
-| Port-register spread, `clk_core`, func, SS / TT | at most 55.6 ps | 34.2 ps / 26.0 ps | Sign-off 004, own checks |
-| Insertion at the port registers, `clk_core`, func, SS / TT | information | 418.3 ps / 299.9 ps (means) | Sign-off 004, own checks |
-| Clock-tree slew, SS / TT / FF | 90 ps | 128.2 ps (38 pins) / 111.1 ps (8) / 106.5 ps (8) | Sign-off 004, own checks |
-| SLVT share of cells | at most 25% | 10.83% | Sign-off 004, own checks |
-| Hold cells, area | under 8% | 3.32% (6,232 cells) | Sign-off 004, own checks |
-| Global route overflow | none | 0 | Global route 005 |
-| Router violations | none | 0 after six passes | Route 004 |
-| Routing markers | none | 0, no open and no short | Sign-off 004, `routing` |
-| DRC | none | 0 judged markers on 69 of 345 windows | Sign-off 004, `drc` |
-| LVS | clean | 0 shorts | Sign-off 004, `lvs` |
-| Antennas | none | not applicable, the kit has no antenna rules; `check_antennas` found 0 nets | Sign-off 004, `antenna`; Route 004 |
-| Crossings, structure, equivalence, RTL match, gate-level bench | pass | pass | Sign-off 004 |
-| Power on the workload, TT | | 96.77 mW | Sign-off 004, `power` |
-| IR drop, VDD / VSS | at most 3% | 2.87% / 2.80% | Sign-off 004, `ir` |
-| Scan shift, 16 chains | pass | pass | Sign-off 004, `make scan-sim` |
-| Reset four-state | pass | pass | Sign-off 004, `make reset-sim` |
+| PTE writes per cycle, workload | at least 0.99 | 0.999 | same RTL |
+| Invalidations per cycle, workload | at least 0.99 | 0.991 | same RTL |
+| Last acknowledgment to completion | at most 8 cycles | 6 cycles | same RTL |
+| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass (lines 99.9%, branches 98.8%, mutants 90%) | same RTL |
+| Cells | ceiling 100,000 | 79,167 synthesized, 101,121 placed | 48 added |
+| Die outline | at most 31,600 um2, aspect 1.55 to 1.65 | 224.100 x 140.940 um (31,585 um2, 1.59) | same outline |
+| Setup, SS / TT / FF | 0 | +10.2 / +125.1 / +186.5 ps | +10.3 ps at SS, edit session; not signed off |
+| Hold, SS / TT / FF (uncertainty 5 ps; 10 ps in the ECO) | 0 | +26.4 / +16.8 / +4.9 ps | +2.8 ps, edit session (SS and FF together); not signed off |
+| Slew, every pin, SS (limit 120 ps; 90 ps in the ECO) | no pin over | 107.2 ps worst, none over | none over 90 ps in the edit session, new nets unrouted; not signed off |
+| Clock-tree slew, SS / TT / FF, own check | at most 90 ps | 78.1 / 71.8 / 71.9 ps | same tree |
+| Port-register spread, `clk_core`, SS | at most 55.6 ps | 19.6 ps | same tree; not measured |
+| SLVT share of cells | at most 25% | 10.52% | not measured |
+| Hold cells, area | under 8% | 3.67% (7,210 cells) | 7,214 cells (4 added); area not measured |
+| Touched instances | under 4% of the base | | 209, 0.20% (48 added, 31 resized, 130 swapped, 0 moved) |
+| Routing markers, DRC, LVS shorts | none | 0, 0, 0 | not routed (stopped in the second pass) |
+| IR drop, VDD | at most 3% | 2.88% | not run |
+| Power on the workload, TT | | 97.12 mW | not run |
+| Scan shift (16 chains), reset four-state | pass | pass | not run |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS (Sign-off 006) | not run |
 
-The figures come from Sign-off 004, made on the layout of commit 98e0d30
-(final stage and GDS of e2464ba); the layout stages ran on 8 threads and
-detailed routing on 12. Runs are recorded in runs/ and `runs/runs.csv`, and
-the sign-off figures in `runs/signoff.csv`. Every SRAM figure rests on the
-macros' typical-only models, so those are estimates.
-
-| Closure figure | Before (run) | Now (run, commit) |
-|---|---|---|
-| Fill windows over 75%, placed / tree / global route | 191 / 248 / 276 (Placement 004 flow) | 34 / 68 / 96 (Placement 005, 98e0d30) |
-| Global placement, highest fill window | 69.6% (Placement 004) | 63.5% (Placement 006, 57c6b02) |
-| Global route demand, M2 use | 1,171,076, 48.7% (Global route 004) | 989,531, 59.6% of less capacity (Global route 005, 98e0d30) |
-| Setup / hold on the global-route estimate | -55 / -13 ps (Global route 004) | +5 / +10 ps (Global route 005) |
-| Hold cells, area | 4,358, 2.28% (Sign-off 003) | 6,232, 3.32% (Global route 005) |
-| Router violations by pass | 56,758, 16,337, stopped (Route 003) | 25,839, 3,648, 2,585, 162, 13, 0: clean in 113 min on 12 threads (Route 004, 98e0d30) |
-| Worst clock-tree pin at SS, tree-stage estimate | 126.2 ps, 45 pins over 90 ps (Clock tree 003) | 69.3 ps, none over 80 ps (Global route 006, e2464ba) |
-| Worst bank write-data arrival, SS, ideal clocks | 797.6 ps (Synthesis 002) | 693.2 ps (Synthesis 003, 4b28c9e) | Runs are
-recorded in runs/ and `runs/runs.csv`, and the sign-off figures in
+The first stepping's figures come from Sign-off 006 (and the own checks of
+Sign-off 005 on the same database): the layout of commit 776311f (Global
+route 007, Route 005) with the routed ECO stage and final stages of commit
+e69cc7d, recorded in commit 428855a. The second stepping's figures are the
+edit session's own readings in ECO revision 003 (commit e69cc7d), not a
+sign-off. The layout stages ran on 8 threads and detailed routing on 12.
+Runs are recorded in runs/ and `runs/runs.csv`, and the sign-off figures in
 `runs/signoff.csv`. Every SRAM figure rests on the macros' typical-only
 models, so those are estimates.
+
+| Closure figure | Before (run) | Now (run) |
+|---|---|---|
+| Router violations by pass | 56,758, 16,337, stopped (Route 003) | 24,814, 3,506, 2,518, 153, 3, 0: clean in 90 min on 12 threads (Route 005) |
+| Hold, SS / TT / FF | -20.5 / -17.2 / -18.5 ps (Sign-off 003) | +26.4 / +16.8 / +4.9 ps (Sign-off 006) |
+| Slew over 120 ps at SS | 7 clock pins (Sign-off 003), 21 pins (Sign-off 004) | none, worst 107.2 ps (Sign-off 006) |
+| Worst clock-tree pin at SS, extracted | 124.9 ps (Sign-off 003), 128.2 ps (Sign-off 004) | 78.1 ps (Sign-off 005) |
+| Setup at SS | +4.2 ps after 137 swaps (Sign-off 003) | +10.2 ps (Sign-off 006) |
+| Worst bank write-data arrival, SS, ideal clocks | 797.6 ps (Synthesis 002) | 693.2 ps (Synthesis 003) |
+| Fill windows over 75%, placed / tree / global route | 191 / 248 / 276 (Placement 004 flow) | 1 / 45 / 103 (Placement 006, Global route 007) |
+| Second stepping, touched instances | 2,710, 2.64%, setup -14.8 ps (ECO revision 001) | 209, 0.20%, setup +10.3 ps (ECO revision 003) |
 
 ## What is closed and what is open
 
@@ -92,8 +79,9 @@ Closed:
 
 - The documents in doc/: the PTU specification (with the frozen outline, the
   RTL freeze and where the supply enters), the PTU interface, the PTU
-  microarchitecture, the PTU integration notes, the PTU protocol models, and
-  the design review table with DR-1 to DR-19 and their outcomes.
+  microarchitecture, the PTU integration notes (with the hand-off views and
+  the two revisions), the PTU protocol models, and the design review table
+  with DR-1 to DR-19 and their outcomes.
 - The two Murphi protocol models (`make model`, outside CI), with their
   counterexamples as directed bench cases, and the Python reference model
   with its tests.
@@ -109,48 +97,48 @@ Closed:
   and the rows along the client edges are kept partly free for the port
   buffers and hold cells (Placement 005 and 006, design review DR-16 to
   DR-19). `make check-fill` checks the fill of every 8-row window in CI and
-  fails above 75%; `make check-fill-stages` checks the later databases.
-- Global routing with layer adjustments by layer, and hold repair whose
-  setup guard is read in functional mode, to a 10 ps margin derived from
-  the global-route and extracted slacks of the same endpoints (Global route
-  005).
+  fails above 75%.
+- The clock tree (Clock tree 004) reads at most 78.1 ps at SS after
+  extraction, under the 90 ps that the second stepping keeps, with 19.6 ps
+  of spread at the port registers.
+- Global routing with layer adjustments by layer, and repair margins
+  derived from Route 004's extraction: hold to 15 ps (10.4 ps of shortfall
+  seen, plus the second stepping's 5 ps) and slew to 84 ps (extracted slew
+  up to 1.42 times the estimate), Global route 007.
 - The route stage runs the router until no violation is left and keeps the
-  count of every pass (`reports/route_passes.txt`).
-- The routed ECO stage reads parasitics as sign-off does, repairs hold with
-  cells, and routes only the touched nets; the ECO revision's flow
-  (`make eco-rev`), its SDCs, its touched-instance count and its sign-off
-  configuration are written (ECO revision 001).
-- Routing, DRC and LVS clean, and setup met at every corner, on Route 004
-  (Sign-off 004); fill, GDS, and `make signoff`.
-- Crossings, structure, equivalence, RTL match, gate-level simulation,
-  macros, grid, power, IR drop, corners and parasitics pass on the routed
-  design of Sign-off 004.
+  count of every pass; Route 005 was clean after six passes in 90 minutes.
+- The routed ECO stage reads sign-off's extraction, swaps threshold flavours
+  first, repairs only real misses, and starts its incremental global route
+  after the edits, so that swapped cells keep their wires. On Route 005 it
+  made 24 threshold swaps and needed no routing.
+- The first stepping `ptu`: every check of `signoff` and every own check
+  passes on Route 005 (Sign-off 005 and 006).
+- `make views` writes the GDS, abstract, Liberty at SS, TT and FF (one
+  session each), netlists, SPEF and SDCs of both revisions, and reads the
+  models back; run on the first stepping.
+- The ECO revision's edit on Route 005: 209 instances touched (0.20%),
+  setup +10.3 ps and hold +2.8 ps on the edit session's reading (ECO
+  revision 003).
 
-Open (signoff/pending lists each miss of the sign-off run with its figure):
+Open:
 
-- The routed ECO stage (ECO 002) ran a whole router pass over the design
-  for 49 hold cells, left 1,089 violations on the clean Route 004 and was
-  stopped; its detailed route must be kept to the touched nets. Sign-off
-  004 therefore ran without it.
-- Hold misses by 0.4 ps at FF on one scan-in endpoint (Sign-off 004),
-  which the routed ECO stage would repair.
-- Slew over 120 ps on 21 pins at SS (Sign-off 004), the constant output
-  `axi_awaddr[0]`, some data nets and the tree of Clock tree 003.
-- The clock tree of Clock tree 004 reads at most 69.3 ps at SS on the
-  tree-stage estimate on Placement 006, but has not been routed; Route
-  004's tree (Clock tree 003 script) reads 128.2 ps and fails the own
-  clock-tree check, now at 90 ps.
-- The fill check fails after placement, the tree and hold repair (34, 68
-  and 96 windows over 75% in Placement 005), in the rows just inside the
-  thinned strip and beside batch buffer A.
-- The ECO revision has neither been routed nor signed off; its edit read
-  -14.8 ps of setup at SS on an SRAM write-data path (ECO revision 001).
-  Release 1.0 is not made, and `make views` does not exist yet.
+- The second stepping `ptu_eco` is not signed off. Its detailed route
+  costs a first pass over the whole die (25 minutes on 12 threads, 32 GB)
+  whatever the size of the edit, and left 1,350 markers after that pass for
+  96 nets. It was stopped in its second pass for session time, so it has no
+  routed database, GDS, views or `signoff` run (ECO revision 003). Release
+  1.0 is therefore not made, and `signoff run --release` was not run.
+- The ECO's detailed route cannot share the machine with a `signoff` run:
+  the first attempt was killed by the kernel for memory beside Sign-off 005.
+- The fill check still fails after the tree and global route (103 windows
+  over 75% in Global route 007), now beside the tree's root in the middle
+  of the die; the route converged regardless.
 - The band check counts a queue's cells, not its port registers (DR-16).
 - The placer does not see the global-route layer adjustments (global
   placement is not routability-driven).
 - The 51 ps early launch from `a2_counts` against the bank SRAMs' clock at
-  FF (Global route 004) was not treated.
+  FF was not treated; it is the worst FF hold path of the first stepping
+  (+4.9 ps).
 - `repair_timing -hold` did not finish a pass at this size, so the flow
   uses its own hold repair (`flow/hold_fix.tcl`).
 - The scan-in and scan-out ports are timed against both clocks, so the APB
@@ -164,6 +152,9 @@ Open (signoff/pending lists each miss of the sign-off run with its figure):
 - OpenSTA leaves the registers behind clock gates untimed in shift mode;
   `signoff` times them itself, and the own checks hold scan_en at the scan
   flops only.
+- The timing models hold neither the hold uncertainty nor the transition
+  limit of a stepping, and the constant outputs `axi_awaddr[4:0]` have no
+  arcs in them; the abstract blocks every layer to M9 over the outline.
 - The testbench repeats some code between its runs.
 
 ## RTL freeze
@@ -191,11 +182,12 @@ Debian's `python3-pytest`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources, bench, coverage and mutants, the reference model tests, synthesis through global placement, the early sign-off on the placed database, the floorplan check, and the chain check on a stitched copy of the global placement; `.ci/run` installs the packages and calls it |
-| `make signoff` | rebuilds the design to GDS and runs `signoff run signoff/ptu.toml`, the scan shift and reset simulations, the own layout checks and the chain check; each step's log and exit status go to `build/signoff_steps/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds both revisions to GDS (the ECO revision from the first stepping's final database) and runs, side by side, `signoff run` on `signoff/ptu.toml` and `signoff/ptu_eco.toml`, the scan shift and reset simulations, the own layout checks of each revision, the chain check, the touched-instance count and the ECO SDC check; each step's log and exit status go to `build/signoff_steps/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make signoff-base` and `make signoff-eco` run one revision's steps |
 | `make synth` | synthesis to `build/synth/ptu.v` |
 | `make floorplan`, `make place` | floorplan, scan flops and placement, databases in `build/pnr/` |
 | `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the one before; `make eco` extracts the routed database, swaps threshold flavours, repairs hold with cells and routes the touched nets |
-| `make eco-rev`, `make eco-report` | the ECO revision from the base revision's final database, into `build/pnr_eco/`, and its timing one corner at a time |
+| `make eco-rev`, `make eco-report`, `make picture-eco` | the ECO revision from the first stepping's final database, into `build/pnr_eco/`, its timing one corner at a time, and its picture with the touched cells marked |
+| `make views` | the hand-off views of both revisions in `build/views/` (`make views-ptu` for the first stepping alone) |
 | `make check-floorplan`, `make check-chains` | the floorplan and scan targets, and the chains of the final database |
 | `make check-fill`, `make check-fill-stages` | the fill of every 8-row window of the global placement, or of the placed, tree and global-route databases |
 | `make pictures` | the placed, congestion, violation and routed pictures in runs/ |
@@ -204,7 +196,8 @@ Debian's `python3-pytest`.
 
 Each stage reruns when the content of its inputs changes, not their dates.
 The layout stages use 8 threads and detailed routing 12, and their results
-depend on those counts. A run to GDS needs up to 34 GB of memory, in detailed routing.
+depend on those counts. A run to GDS needs up to 34 GB of memory, in detailed
+routing, so the ECO's detailed route must not run beside a `signoff` run.
 
 ## Contents
 
