@@ -19,14 +19,23 @@ odb = "$pnr/6_final.odb"
 gds = "$pnr/6_final.gds"
 
 # The ECO adds and resizes cells on the base revision's final database and
-# keeps every other cell where it was. Fill is left out of the comparison,
-# because the ECO removes the base revision's fill and places its own after
-# routing (FILLER_*).
+# keeps every other cell where it was. It removes the base revision's fill
+# and places its own after routing; the check leaves fill cells out by
+# itself (run on the edit database, which has no fill, it counted no removed
+# cell and failed the exception FILLER_* for matching no change), so there
+# is no exception.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["logic", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells are removed before the ECO and placed again after its routing, so their names and places change"
+
+# Touched instances: cells added, removed, resized (threshold swaps
+# included) or moved, as a share of the base revision's placed cells, which
+# are the ECO's placed cells less those it added plus those it removed. The
+# second stepping allows under 4%.
+[[goal]]
+figure = "touched_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.04
 
 # modes
 [[mode]]
