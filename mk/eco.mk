@@ -13,7 +13,7 @@ ECO_REPORT_SESSIONS := ss_func ss_shift tt_func tt_shift ff_func ff_shift
 eco-rev: $(ECO_DIR)/6_final.gds eco-count eco-sdc-check
 
 $(eval $(call content_stamp,eco_edit,flow/setup.tcl flow/eco_rev.tcl flow/eco_common.tcl flow/hold_fix.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
-$(eval $(call content_stamp,eco_route,flow/setup.tcl flow/eco_route.tcl flow/eco_common.tcl))
+$(eval $(call content_stamp,eco_route,flow/setup.tcl flow/eco_rev_route.tcl flow/eco_common.tcl))
 $(eval $(call content_stamp,eco_final,flow/setup.tcl flow/final.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
 
 # Edit the base revision's final database
@@ -25,7 +25,7 @@ $(ECO_DIR)/7_eco_edit.odb: $(PNR_DIR)/6_final.odb $(BUILD)/stamps/eco_edit.sha
 
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco_route.sha
 	PNR_DIR=$(ECO_DIR) PNR_SDC=constraints/ptu_eco_func.sdc \
-	  $(OPENROAD) -log $(ECO_DIR)/7_eco.log flow/eco_route.tcl || { rm -f $@; exit 1; }
+	  $(OPENROAD) -log $(ECO_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
 
 # Fill and write the views as the base revision does
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_eco.odb $(BUILD)/stamps/eco_final.sha
