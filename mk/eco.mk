@@ -5,6 +5,7 @@
 PNR_DIR ?= $(BUILD)/pnr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECO_DIR ?= $(BUILD)/pnr_eco
+ECO_EDIT_DIR ?= $(ECO_DIR)/edit
 ECO_SDC_DIR ?= constraints
 ECO_REPORT_SESSIONS := ss_func ss_shift tt_func tt_shift ff_func ff_shift
 
@@ -14,14 +15,41 @@ eco-rev: $(ECO_DIR)/6_final.gds eco-count eco-sdc-check
 
 $(eval $(call content_stamp,eco_edit,flow/setup.tcl flow/eco_rev.tcl flow/eco_common.tcl flow/hold_fix.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
 $(eval $(call content_stamp,eco_route,flow/setup.tcl flow/eco_rev_route.tcl flow/eco_common.tcl))
+$(eval $(call content_stamp,eco_extract,flow/setup.tcl flow/route_extract.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
+$(eval $(call content_stamp,eco_post,flow/setup.tcl flow/eco_rev_post.tcl flow/eco_common.tcl flow/hold_fix.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
 $(eval $(call content_stamp,eco_final,flow/setup.tcl flow/final.tcl constraints/ptu_eco_func.sdc constraints/ptu_func.sdc))
 
 # Edit the base revision's final database
 # final.tcl writes the SPEF beside the database, so the database stands for both.
-$(ECO_DIR)/7_eco_edit.odb: $(PNR_DIR)/6_final.odb $(BUILD)/stamps/eco_edit.sha
+$(ECO_EDIT_DIR)/7_eco_edit.odb: $(PNR_DIR)/6_final.odb $(BUILD)/stamps/eco_edit.sha
 	@mkdir -p $(@D)
-	PNR_DIR=$(ECO_DIR) PNR_SDC=constraints/ptu_eco_func.sdc ECO_BASE_DIR=$(PNR_DIR) \
-	  $(OPENROAD) -log $(ECO_DIR)/7_eco_edit.log flow/eco_rev.tcl || { rm -f $@; exit 1; }
+	PNR_DIR=$(ECO_EDIT_DIR) PNR_SDC=constraints/ptu_eco_func.sdc ECO_BASE_DIR=$(PNR_DIR) \
+	  $(OPENROAD) -log $(ECO_EDIT_DIR)/7_eco_edit.log flow/eco_rev.tcl || { rm -f $@; exit 1; }
+
+$(ECO_EDIT_DIR)/7_eco.odb: $(ECO_EDIT_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco_route.sha
+	PNR_DIR=$(ECO_EDIT_DIR) PNR_SDC=constraints/ptu_eco_func.sdc \
+	  $(OPENROAD) -log $(ECO_EDIT_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
+
+# Repair what the route left, on its extraction
+# The detailed route reroutes untouched neighbours as well: on the first
+# routed ECO revision, axi_wdata[182] went from 81.4 ps to 90.4 ps of
+# transition with the same driver and input slew, which sign-off failed.
+# The edited and routed database is therefore extracted and given the base
+# revision's routed ECO under the ECO revision's SDC, with the drivers of
+# output ports repaired as well (flow/eco_rev_post.tcl): threshold swaps and
+# repair of the pins and ports over 90 ps, and hold cells where hold is under
+# 1 ps with 10 ps of uncertainty. It routes again only what that round
+# touched.
+$(ECO_DIR)/7_route.odb: $(ECO_EDIT_DIR)/7_eco.odb
+	cp $< $@
+
+$(ECO_DIR)/7_route.spef: $(ECO_DIR)/7_route.odb $(BUILD)/stamps/eco_extract.sha
+	PNR_DIR=$(ECO_DIR) PNR_SDC=constraints/ptu_eco_func.sdc \
+	  $(OPENROAD) -log $(ECO_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
+
+$(ECO_DIR)/7_eco_edit.odb: $(ECO_DIR)/7_route.odb $(ECO_DIR)/7_route.spef $(BUILD)/stamps/eco_post.sha
+	PNR_DIR=$(ECO_DIR) PNR_SDC=constraints/ptu_eco_func.sdc \
+	  $(OPENROAD) -log $(ECO_DIR)/7_eco_edit.log flow/eco_rev_post.tcl || { rm -f $@; exit 1; }
 
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco_route.sha
 	PNR_DIR=$(ECO_DIR) PNR_SDC=constraints/ptu_eco_func.sdc \
