@@ -205,7 +205,12 @@ the rising edge without derates, from the views of Route 005 (the first
 stepping, Sign-off 006), together with the mean arrival at the port
 registers that ``signoff`` measured with its derates, from which the
 budgets count. The
-second stepping keeps the same tree.
+second stepping keeps the same tree cells and sinks, but the extracted
+parasitics of its tree differ slightly after the ECO's detailed route, so
+its views (ECO revision 004) read
+each latency in the table 0.0 to 0.6 ps later (``clk_core`` at SS 365.2 to
+436.6 ps, ``clk_apb`` at SS 161.3 to 173.1 ps); take each revision's
+figures from its own ``reports/clock_latency_*.txt``.
 
 .. list-table::
    :header-rows: 1
