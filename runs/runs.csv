@@ -34,3 +34,4 @@ eco_rev_003,eco,0.010,0.000,0.003,,,,e69cc7d,ECO revision edit on Route 005: 209
 signoff_006,signoff,0.010,0.000,0.005,,0,14180,e69cc7d,SIGNOFF PASS ptu (28 passed) on Route 005 after the stale pending rows were removed; scan shift reset chains and own checks pass
 eco_rev_004,eco,0.011,0.000,0.002,,0,14186,50d85c9,ECO revision edit of 003 routed clean in four passes (423 9 3 0) in 30 min with the clock NDR off routed nets and guides for 48 local new nets; routed repair swapped one port driver to SLVT; 210 touched (0.21%)
 signoff_007,signoff,0.008,0.000,0.002,,0,14186,50d85c9,SIGNOFF PASS ptu_eco (29 passed) on ECO revision 004; hold +21.3/+12.1/+2.4 ps SS/TT/FF at 10 ps uncertainty; worst slew 86.7 ps; SLVT 10.61%; hold cells 3.67%; IR 2.88%; scan reset and own checks pass
+release_001,signoff,0.008,0.000,0.002,,0,14186,a28dba3,signoff run --release: SIGNOFF PASS ptu (29 passed) and SIGNOFF PASS ptu_eco (30 passed); record checks pass

@@ -11,56 +11,66 @@ ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 12 SRAM macros.
 ![Routed layout](runs/ptu_routed.png)
 
 The routed layout of Route 005, the first stepping's final layout (`make
-picture-routed`). `runs/ptu_eco_touched.png` marks the 209 cells that the ECO
-revision's edit touched (drawn from its unrouted edit database by the scripts
-of `make picture-eco`, ECO revision 003), `runs/ptu_placed.png` shows the placed cells by unit,
-`runs/ptu_congestion.png` the global router's usage per GCell, and
+picture-routed`). `runs/ptu_eco_touched.png` marks the 210 cells that the
+second stepping's ECO touched, drawn from its routed final database (`make
+picture-eco`, ECO revision 004), `runs/ptu_placed.png` shows the placed cells
+by unit, `runs/ptu_congestion.png` the global router's usage per GCell, and
 `runs/ptu_violations.png` the 16,337 router markers of Route 003, since the
 later routes ended with none.
 
 ## Release 1.0
 
-The first stepping, `ptu`, is signed off: Sign-off 006 gave SIGNOFF PASS
-(28 checks passed, none failed) on Route 005, and the project's own checks
-passed on it. The second stepping, `ptu_eco`, is not signed off. Its edit on
-the first stepping's final database touched 209 instances (0.20%), but its
-detailed route was stopped in its second pass for session time, so it has no
-routed database, GDS or `signoff` run (ECO revision 003). Release 1.0 is
-therefore not made, and `signoff run --release` was run on neither
-configuration. `signoff/pending` is empty (removed), because the last run of
-`signoff/ptu.toml` failed nothing; `signoff/ptu_eco.toml` has not been run.
+Both revisions are signed off. The first stepping, `ptu`, gave SIGNOFF PASS
+(28 checks passed) in Sign-off 006 on Route 005. The second stepping,
+`ptu_eco`, an ECO on the first stepping's final database with 10 ps of hold
+uncertainty and a 90 ps transition limit, gave SIGNOFF PASS (29 checks
+passed) in Sign-off 007 on ECO revision 004. The project's own checks
+(scan shift through the 16 chains, reset four-state simulation, own layout
+checks at SS, TT and FF in both modes, chain trace, touched-instance count,
+ECO SDC check) passed on both. `signoff/pending` is empty (removed) for both
+configurations. `signoff run --release` passed on both, at commit a28dba3 on
+the same layouts: SIGNOFF PASS ptu (29 passed, the record check against
+`runs/signoff.csv` among them) and SIGNOFF PASS ptu_eco (30 passed), with
+the frozen check of the second stepping and no item open
+(`runs/release_001.rst`). The commit that
+adds this paragraph, "Release 1.0: both steppings signed off", is release
+1.0; nothing in the design or the flow changed after the runs above.
 
 | Target | Specification | `ptu`, first stepping | `ptu_eco`, second stepping |
 |---|---|---|---|
-| PTE writes per cycle, workload | at least 0.99 | 0.999 | same RTL |
-| Invalidations per cycle, workload | at least 0.99 | 0.991 | same RTL |
-| Last acknowledgment to completion | at most 8 cycles | 6 cycles | same RTL |
-| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass (lines 99.9%, branches 98.8%, mutants 90%) | same RTL |
-| Cells | ceiling 100,000 | 79,167 synthesized, 101,121 placed | 48 added |
-| Die outline | at most 31,600 um2, aspect 1.55 to 1.65 | 224.100 x 140.940 um (31,585 um2, 1.59) | same outline |
-| Setup, SS / TT / FF | 0 | +10.2 / +125.1 / +186.5 ps | +10.3 ps at SS, edit session; not signed off |
-| Hold, SS / TT / FF (uncertainty 5 ps; 10 ps in the ECO) | 0 | +26.4 / +16.8 / +4.9 ps | +2.8 ps, edit session (SS and FF together); not signed off |
-| Slew, every pin, SS (limit 120 ps; 90 ps in the ECO) | no pin over | 107.2 ps worst, none over | none over 90 ps in the edit session, new nets unrouted; not signed off |
-| Clock-tree slew, SS / TT / FF, own check | at most 90 ps | 78.1 / 71.8 / 71.9 ps | same tree |
-| Port-register spread, `clk_core`, SS | at most 55.6 ps | 19.6 ps | same tree; not measured |
-| SLVT share of cells | at most 25% | 10.52% | not measured |
-| Hold cells, area | under 8% | 3.67% (7,210 cells) | 7,214 cells (4 added); area not measured |
-| Touched instances | under 4% of the base | | 209, 0.20% (48 added, 31 resized, 130 swapped, 0 moved) |
-| Routing markers, DRC, LVS shorts | none | 0, 0, 0 | not routed (stopped in the second pass) |
-| IR drop, VDD | at most 3% | 2.88% | not run |
-| Power on the workload, TT | | 97.12 mW | not run |
-| Scan shift (16 chains), reset four-state | pass | pass | not run |
-| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS (Sign-off 006) | not run |
+| PTE writes per cycle, workload | at least 0.99 | 0.999 | 0.999 |
+| Invalidations per cycle, workload | at least 0.99 | 0.991 | 0.991 |
+| Last acknowledgment to completion | at most 8 cycles | 6 cycles | 6 cycles |
+| Bench runs, coverage, mutants | all pass, 90%, 85% and 70% | pass (lines 99.9%, branches 98.8%, mutants 90%) | same (same RTL and bench) |
+| Cells | ceiling 100,000 | 79,167 synthesized, 101,121 placed | 101,169 placed (48 added) |
+| Die outline | at most 31,600 um2, aspect 1.55 to 1.65 | 224.100 x 140.940 um (31,585 um2, 1.59) | same outline (frozen check) |
+| Setup, SS / TT / FF | 0 | +10.2 / +125.1 / +186.5 ps | +8.1 / +125.9 / +186.9 ps |
+| Hold, SS / TT / FF (uncertainty 5 ps first, 10 ps second) | 0 | +26.4 / +16.8 / +4.9 ps | +21.3 / +12.1 / +2.4 ps |
+| Slew, every pin, SS (limit 120 ps first, 90 ps second) | no pin over | 107.2 ps worst | 86.7 ps worst |
+| Clock-tree slew, SS / TT / FF, own check | at most 90 ps | 78.1 / 71.8 / 71.9 ps | 78.1 / 71.8 / 71.9 ps |
+| Port-register spread, `clk_core`, SS | at most 55.6 ps | 19.6 ps | 20.0 ps |
+| SLVT share of cells | at most 25% | 10.52% | 10.61% |
+| Hold cells, area | under 8% | 3.67% (7,210 cells) | 3.67% (7,214 cells) |
+| Touched instances | under 4% of the base | | 210, 0.21% (48 added, 31 resized, 131 threshold swaps, 0 moved) |
+| Frozen flops, macros, tree, ports, outline | unchanged | | no change (`frozen` check) |
+| Equivalence | final netlist against the RTL; the second stepping also against the first's netlist | pass | pass, both |
+| Routing markers, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 |
+| IR drop, VDD | at most 3% | 2.88% | 2.88% |
+| Power on the workload, TT | | 97.12 mW | 97.13 mW |
+| Scan shift (16 chains), reset four-state | pass | pass | pass |
+| `signoff` verdict | SIGNOFF PASS | SIGNOFF PASS (Sign-off 006) | SIGNOFF PASS (Sign-off 007) |
 
 The first stepping's figures come from Sign-off 006 (and the own checks of
 Sign-off 005 on the same database): the layout of commit 776311f (Global
 route 007, Route 005) with the routed ECO stage and final stages of commit
-e69cc7d, recorded in commit 428855a. The second stepping's figures are the
-edit session's own readings in ECO revision 003 (commit e69cc7d), not a
-sign-off. The layout stages ran on 8 threads and detailed routing on 12.
-Runs are recorded in runs/ and `runs/runs.csv`, and the sign-off figures in
-`runs/signoff.csv`. Every SRAM figure rests on the macros' typical-only
-models, so those are estimates.
+e69cc7d, recorded in commit 428855a. The second stepping's figures come from
+Sign-off 007 and its own steps (`make signoff-eco`) on ECO revision 004,
+built and run at commit 50d85c9 and recorded in commit a28dba3
+(`runs/eco_rev_004.rst`, with its before-and-after table). The layout
+stages ran on 8 threads and detailed routing on 12. Runs are recorded in
+runs/ and `runs/runs.csv`, and the sign-off figures in `runs/signoff.csv`.
+Every SRAM figure rests on the macros' typical-only models, so those are
+estimates.
 
 | Closure figure | Before (run) | Now (run) |
 |---|---|---|
@@ -71,7 +81,8 @@ models, so those are estimates.
 | Setup at SS | +4.2 ps after 137 swaps (Sign-off 003) | +10.2 ps (Sign-off 006) |
 | Worst bank write-data arrival, SS, ideal clocks | 797.6 ps (Synthesis 002) | 693.2 ps (Synthesis 003) |
 | Fill windows over 75%, placed / tree / global route | 191 / 248 / 276 (Placement 004 flow) | 1 / 45 / 103 (Placement 006, Global route 007) |
-| Second stepping, touched instances | 2,710, 2.64%, setup -14.8 ps (ECO revision 001) | 209, 0.20%, setup +10.3 ps (ECO revision 003) |
+| Second stepping, touched instances | 2,710, 2.64%, setup -14.8 ps (ECO revision 001) | 210, 0.21%, setup +8.1 ps, signed off (ECO revision 004, Sign-off 007) |
+| Second stepping, detailed route | 1,350 then 962 markers, stopped after 57 min (ECO revision 004, first attempt) | clean in four passes (423, 9, 3, 0), 30 min (ECO revision 004) |
 
 ## What is closed and what is open
 
@@ -113,23 +124,44 @@ Closed:
   made 24 threshold swaps and needed no routing.
 - The first stepping `ptu`: every check of `signoff` and every own check
   passes on Route 005 (Sign-off 005 and 006).
+- The second stepping `ptu_eco`: `make eco-rev` edits the first
+  stepping's final database (hold and transition repair, threshold swaps
+  first), routes what it touched (with guides for local new nets and the
+  tree's non-default rule off the routed clock nets), repairs what the
+  route left on its extraction, fills and writes its own database, netlist
+  and GDS. Every check of `signoff` and every own check passes on ECO
+  revision 004 (Sign-off 007), with 210 instances touched (0.21%, under 4%).
+- `make signoff` builds both revisions and signs off both, each with its
+  own `signoff run` output folder and own checks.
 - `make views` writes the GDS, abstract, Liberty at SS, TT and FF (one
   session each), netlists, SPEF and SDCs of both revisions, and reads the
-  models back; run on the first stepping.
-- The ECO revision's edit on Route 005: 209 instances touched (0.20%),
-  setup +10.3 ps and hold +2.8 ps on the edit session's reading (ECO
-  revision 003).
+  models back; run on both revisions (the ECO revision's from ECO revision
+  004).
 
 Open:
 
-- The second stepping `ptu_eco` is not signed off. Its detailed route
-  costs a first pass over the whole die (25 minutes on 12 threads, 32 GB)
-  whatever the size of the edit, and left 1,350 markers after that pass for
-  96 nets. It was stopped in its second pass for session time, so it has no
-  routed database, GDS, views or `signoff` run (ECO revision 003). Release
-  1.0 is therefore not made, and `signoff run --release` was not run.
-- The ECO's detailed route cannot share the machine with a `signoff` run:
-  the first attempt was killed by the kernel for memory beside Sign-off 005.
+- The ECO's detailed route costs a pass over the whole routed die (about
+  11 minutes on 12 threads, 31 GB) whatever the size of the edit, and
+  cannot share the machine with a `signoff` run: an attempt was killed by
+  the kernel for memory beside Sign-off 005.
+- The second stepping takes the clock tree's non-default rule off the
+  routed clock nets for its detailed route (the router read the base's
+  clock wires back with 1,350 spacing markers against the rails), so a new
+  wire beside a clock net gets default spacing; the 461 nets that the
+  router rerouted were not compared with the clock nets' neighbours.
+- The shared transition repair of `flow/eco_common.tcl` passes over output
+  ports, and the first stepping's routed ECO (`flow/eco.tcl`) would leave
+  a new local net without guides. Both are left as they are, because the
+  first stepping's signed-off stages read them (on Route 005 that stage
+  added no cell, and no port was over its limit); the second stepping has
+  its own route and routed-repair scripts with both fixed.
+  `flow/eco_rev_post.tcl` and `flow/eco_rev_route.tcl` are therefore
+  copies of `flow/eco.tcl` and `flow/eco_route.tcl` with their additions
+  (about 50 and 10 repeated lines); merging them would rebuild the first
+  stepping's routed ECO and everything after it.
+- A whole `make signoff` from a fresh clone has not been timed in one go;
+  the measured stage times give about 4.3 hours for the first stepping and
+  about 1.5 hours more for the second.
 - The fill check still fails after the tree and global route (103 windows
   over 75% in Global route 007), now beside the tree's root in the middle
   of the die; the route converged regardless.
@@ -137,8 +169,8 @@ Open:
 - The placer does not see the global-route layer adjustments (global
   placement is not routability-driven).
 - The 51 ps early launch from `a2_counts` against the bank SRAMs' clock at
-  FF was not treated; it is the worst FF hold path of the first stepping
-  (+4.9 ps).
+  FF was not treated; it is the worst FF hold path of both steppings
+  (+4.9 ps in the first, +2.4 ps in the second).
 - `repair_timing -hold` did not finish a pass at this size, so the flow
   uses its own hold repair (`flow/hold_fix.tcl`).
 - The scan-in and scan-out ports are timed against both clocks, so the APB
@@ -186,7 +218,7 @@ Debian's `python3-pytest`.
 | `make synth` | synthesis to `build/synth/ptu.v` |
 | `make floorplan`, `make place` | floorplan, scan flops and placement, databases in `build/pnr/` |
 | `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the later stages, each from the one before; `make eco` extracts the routed database, swaps threshold flavours, repairs hold with cells and routes the touched nets |
-| `make eco-rev`, `make eco-report`, `make picture-eco` | the ECO revision from the first stepping's final database, into `build/pnr_eco/`, its timing one corner at a time, and its picture with the touched cells marked |
+| `make eco-rev`, `make eco-report`, `make picture-eco` | the ECO revision from the first stepping's final database: edit and route in `build/pnr_eco/edit/`, routed repair, fill and GDS in `build/pnr_eco/`, then the touched count and the ECO SDC check; its timing one corner at a time; and its picture with the touched cells marked |
 | `make views` | the hand-off views of both revisions in `build/views/` (`make views-ptu` for the first stepping alone) |
 | `make check-floorplan`, `make check-chains` | the floorplan and scan targets, and the chains of the final database |
 | `make check-fill`, `make check-fill-stages` | the fill of every 8-row window of the global placement, or of the placed, tree and global-route databases |
