@@ -32,9 +32,10 @@ configurations. `signoff run --release` passed on both, at commit a28dba3 on
 the same layouts: SIGNOFF PASS ptu (29 passed, the record check against
 `runs/signoff.csv` among them) and SIGNOFF PASS ptu_eco (30 passed), with
 the frozen check of the second stepping and no item open
-(`runs/release_001.rst`). The commit that
-adds this paragraph, "Release 1.0: both steppings signed off", is release
-1.0; nothing in the design or the flow changed after the runs above.
+(`runs/release_001.rst`). **Release 1.0 is commit 76f27f0** ("Release 1.0:
+both steppings signed off"); nothing in the design or the flow changed
+after the runs above, and later commits change only the README and the
+records.
 
 | Target | Specification | `ptu`, first stepping | `ptu_eco`, second stepping |
 |---|---|---|---|
