@@ -219,6 +219,7 @@ if {$kind eq "touched"} {
   # The kinds come from eco_changes, so that this picture and make eco-count
   # agree on every instance.
   source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+  source [file join [file dirname [file normalize [info script]]] eco_share.tcl]
   if {![info exists ::env(PICTURE_BASE_DB)] || ![file exists $::env(PICTURE_BASE_DB)]} {
     error "PICTURE_BASE_DB is not set or its database is missing"
   }
@@ -227,8 +228,9 @@ if {$kind eq "touched"} {
   odb::read_db $base_db $::env(PICTURE_BASE_DB)
   set snapshot [eco_snapshot [[$base_db getChip] getBlock]]
   set changes [eco_changes $snapshot $block]
-  eco_report_changes "picture data" $snapshot $changes
-  puts $out "base [dict size $snapshot]"
+  set base_cells [eco_placed_cells [[$base_db getChip] getBlock]]
+  eco_report_share "picture data" $base_cells $changes
+  puts $out "base $base_cells"
   puts $out "removed [llength [dict get $changes removed]]"
 
   # Write the touched cells

@@ -252,7 +252,7 @@ if kind == "touched":
         y -= 6.0
         swatch(kind_layers[name], f"{label} ({counts[name]:,})", legend_x, y)
     y -= 10.0
-    for line in (f"{touched:,} of {base:,} base instances ({100.0 * touched / base:.2f}%)",
+    for line in (f"{touched:,} of {base:,} placed cells in the base ({100.0 * touched / base:.2f}%)",
                  f"{removed:,} base instances removed",
                  "Fill cells are left out.",
                  f"Markers are {marker} um squares."):

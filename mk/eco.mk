@@ -81,7 +81,7 @@ eco-count: $(ECO_DIR)/6_final.odb
 # Draw the cells that the ECO touched
 .PHONY: picture-eco
 picture-eco: runs/ptu_eco_touched.png
-runs/ptu_eco_touched.png: $(ECO_DIR)/6_final.odb $(PNR_DIR)/6_final.odb flow/picture_data.tcl flow/picture_map.py flow/eco_common.tcl
+runs/ptu_eco_touched.png: $(ECO_DIR)/6_final.odb $(PNR_DIR)/6_final.odb flow/picture_data.tcl flow/picture_map.py flow/eco_common.tcl flow/eco_share.tcl
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_DB=$< PICTURE_BASE_DB=$(PNR_DIR)/6_final.odb PICTURE_KIND=touched PICTURE_DATA=$(PICTURE_DIR)/ptu_eco_touched.txt \
 	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_eco_touched.log flow/picture_data.tcl

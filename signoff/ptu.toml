@@ -3,8 +3,9 @@
 include = "signoff/ptu.limits.toml"
 design = "design.json"
 
-# The routed design has about 60,000 cells and a 180 MB GDS, so every
-# tool's time-out is stretched fourfold.
+# The routed design has 101,121 placed cells (106,209 instances with the
+# well taps and macros, fill aside) and a 150 MB GDS, so every tool's
+# time-out is stretched fourfold.
 patience = 4
 
 # The layout folder can be pointed at another build with -D pnr=FOLDER.

@@ -1,10 +1,14 @@
 # PTU ECO revision
 
 include = "signoff/ptu_eco.limits.toml"
-design = "design.json"
 
-# The routed design has about 100,000 instances and a 180 MB GDS, so every
-# tool's time-out is stretched fourfold.
+# design_eco.json is design.json with this revision's flow SDC and make
+# file: the same RTL, bench and macros.
+design = "design_eco.json"
+
+# The routed design has 101,169 placed cells (106,257 instances with the
+# well taps and macros, fill aside) and a 150 MB GDS, so every tool's
+# time-out is stretched fourfold.
 patience = 4
 
 # The ECO layout and the base revision it starts from.
