@@ -283,8 +283,11 @@ APB registers
 Every APB access is carried to the core domain and answered there, so
 ``apb_pready`` stays low for several APB cycles. Registers are 32 bits wide
 and word aligned. An access with ``apb_paddr[1:0]`` not zero, to an address
-not in the table, or a write to a read-only register completes with
-``apb_pslverr`` high and changes nothing.
+not in the table, or a write to a register marked RO alone completes with
+``apb_pslverr`` high and changes nothing. The core carries out an access at
+the first core edge at which it sees the request through its synchronizer,
+so two accesses started at the same point of the two clocks' phases are
+carried out the same number of core cycles after their start.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +332,44 @@ not in the table, or a write to a read-only register completes with
      - RO
      - 0
      - completions returned, modulo 2^32.
+   * - 0x01C
+     - ``ERR_FENCE``
+     - RO, [31] W1C
+     - 0
+     - [20:0] fence ID and [27:21] epoch tag of the first completion
+       transferred with its write-error bit set since VALID was last
+       cleared, [31] VALID. Third stepping on.
 
 Unused bits read as 0. Every register lives in the core domain and is reset
-by the core reset alone, so APB reads always show the values in use.
+by the core reset alone, so APB reads always show the values in use. The
+core reset clears ``ERR_FENCE`` VALID, and its fields then read 0.
+
+``ERR_FENCE`` is present from the third stepping (``ptu_eco2``) on. In the
+first and second steppings 0x01C is not in the table, so an access to it
+completes with ``apb_pslverr`` high.
+
+First failed fence
+~~~~~~~~~~~~~~~~~~
+
+``ERR_FENCE`` tells software which fence failed first when several are in
+flight. ``ERR_STATUS.WRITE`` is set at the error B response, and
+``ERR_FENCE`` only when the epoch's completion is taken, so for a while
+``ERR_STATUS.WRITE`` can be 1 with ``ERR_FENCE`` VALID still 0. It captures the fence ID and epoch tag (``cpl_data[27:0]``) on a
+completion transfer (``cpl_valid`` and ``cpl_ready`` high) whose write-error
+bit (``cpl_data[29]``) is set, if VALID is 0 at that edge, and sets VALID.
+While VALID is 1, later error completions change nothing. The other status
+bits of the completion play no part. While VALID is 0, the whole register
+reads 0.
+
+A write to ``ERR_FENCE`` with bit 31 set clears VALID. Every other write
+data bit is ignored, and a write with bit 31 clear changes nothing. Both
+complete without ``apb_pslverr``. The clear takes effect at the core edge at
+which the access is carried out, and the write then completes as any other.
+A read returns the register as it stood before the core edge at which the
+read is carried out, so an error completion taken at that same edge is not
+yet seen.
+
+The core reset clears VALID. The APB reset does not touch the register.
 
 A write to ``CTRL`` or ``CLIENT_MASK`` is applied only in a cycle in which no
 epoch is in flight. The core holds off fence allocation in that cycle, so a
@@ -405,3 +443,15 @@ Requests that meet
        A pending write is applied after the reset, to the reset registers.
    * - APB reset with an access pending
      - The access is abandoned, above.
+   * - Write of 1 to ``ERR_FENCE`` bit 31 at the edge at which an error
+       completion is taken (third stepping on)
+     - The capture wins. VALID stays 1, and the fields hold the new
+       completion's fence ID and epoch tag.
+   * - Error completion while ``ERR_FENCE`` VALID is 1
+     - Not captured. The register keeps the first failed fence.
+   * - Read of ``ERR_FENCE`` at the edge at which an error completion is
+       taken
+     - The read returns the value from before that edge.
+   * - Core reset with ``ERR_FENCE`` VALID set
+     - VALID is cleared. An error completion after the reset is captured
+       afresh.

@@ -404,3 +404,54 @@ The count increment of each acknowledgment bank was changed after the
 freeze, to a carry-skip incrementer, because the setup paths into the bank
 SRAMs' write data ran through a six-stage ripple (Global route 004, ECO 001).
 Its behaviour is unchanged, which a proof of the old and new bank shows.
+
+Steppings
+---------
+
+The block ships in three steppings of one cell, each built from the same
+checkout. Each later stepping is an ECO on the routed database of the one
+before it, and keeps its macros, ports, pins, outline, clock tree and the
+placement of every existing cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Revision
+     - Change
+     - Limits
+   * - first
+     - ``ptu``
+     - none
+     - hold uncertainty 5 ps, transition 120 ps
+   * - second
+     - ``ptu_eco``
+     - hold and transition repair on the first stepping's final database,
+       with no RTL change
+     - hold uncertainty 10 ps, transition 90 ps
+   * - third
+     - ``ptu_eco2``
+     - the ``ERR_FENCE`` register (PTU interface, APB registers), as a
+       functional ECO on the second stepping's final database
+     - as the second stepping
+
+The third stepping's RTL, bench and reference-model changes are patches in
+eco/. The released rtl/, tb/ and model/ stay as they are, and make applies
+the patches to a copy in the build folder, on which the bench, coverage,
+mutants and the synthesis for the equivalence check run.
+
+The ``ERR_FENCE`` capture register (VALID and 28 field bits) is placed beside
+the completion register, which stands near the fence retirer in the middle
+of the die (x 93 to 111 um, y 53 to 59 um) with its ports on the west
+edge. Its capture enable comes from ``cpl_ready``, an input with a 500 ps
+budget that already drives the completion register's load enable, and
+needs four gates after the tap, where the existing paths to the completion
+register keep 35 ps or more. The read path runs from the register to the
+response register of the APB crossing on the east edge (x 215 to 220 um),
+120 to 160 um of wire, as a flop-to-flop path in one ``clk_core`` cycle
+(1,111 ps less 33 ps of setup uncertainty). It therefore needs repeaters
+for the 90 ps transition limit but no pipeline stage. The clear crosses the
+other way on one net. The held copy of ``apb_pwdata[31]`` is a ``clk_apb``
+flop beside the other held write data. The new flops are scan flops on
+existing clock leaves, so they add sinks but no buffer to the clock tree,
+and they are stitched into the nearest chain of their clock.

@@ -242,7 +242,9 @@ if kind == "touched":
         counts[name] += 1
     box(core_layer, *frame["core"])
     touched = sum(counts.values())
-    outline(0.0, f"ptu ECO revision: {touched:,} instances touched against the base revision")
+    # The revision and its start come from -rd title, for the later steppings.
+    title = globals().get("title", "ptu ECO revision, against the base revision")
+    outline(0.0, f"{title}: {touched:,} instances touched")
 
     base = int(records["base"][0][0])
     removed = int(records["removed"][0][0])

@@ -1,22 +1,25 @@
-# Full sign-off of both revisions
+# Full sign-off of the three revisions
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/ptu
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/ptu_eco
+ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/ptu_eco2
 # --record renews runs/signoff.csv from this run (CI cannot record)
 SIGNOFF_FLAGS ?=
-# Two sign-off runs share the machine
-SIGNOFF_CORES ?= 7
+# Three sign-off runs share the machine
+SIGNOFF_CORES ?= 5
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
-SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS)
+ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count
+SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS) $(ECO2_STEPS)
 STEP_DIR ?= $(BUILD)/signoff_steps
 
-.PHONY: signoff signoff-base signoff-eco signoff-run signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco
+.PHONY: signoff signoff-base signoff-eco signoff-eco2 signoff-run signoff-run-eco signoff-run-eco2 \
+  scan-sim-eco reset-sim-eco own-checks-eco scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2
 
 # Run every step side by side, then fail if any did
 # Each step runs even when another fails, so that one run lists every miss.
 # Its log and exit status go to $(STEP_DIR).
-signoff: gds $(ECO_DIR)/6_final.gds
+signoff: gds $(ECO_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds synth-eco2
 	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)" STEP_DIR=$(STEP_DIR)
 
 # Sign off one revision, with its steps' logs in a folder of its own
@@ -25,6 +28,10 @@ signoff-base: gds
 
 signoff-eco: $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_STEPS)" STEP_DIR=$(STEP_DIR)_eco
+
+# The third stepping alone, from the second stepping's final database
+signoff-eco2: $(ECO2_DIR)/6_final.gds synth-eco2
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS) eco-sdc-check" STEP_DIR=$(STEP_DIR)_eco2
 
 .PHONY: run-steps
 run-steps:
@@ -45,6 +52,9 @@ signoff-run:
 signoff-run-eco:
 	signoff run signoff/ptu_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
+signoff-run-eco2:
+	signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
 # Run the base revision's own checks on the ECO revision
 scan-sim-eco:
 	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO_DIR)/6_final.v GATESIM_DIR=$(BUILD)/gatesim_eco
@@ -55,3 +65,19 @@ reset-sim-eco:
 own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks CHECK_DB=$(ECO_DIR)/6_final.odb CHECK_DIR=$(BUILD)/checks_eco \
 	  OWN_CHECK_REVISION=ptu_eco
+
+# Run the own checks on the third stepping
+# Its bench and chain list come from the patched sources and the edit.
+scan-sim-eco2:
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO2_DIR)/6_final.v SCAN_CHAINS=$(ECO2_EDIT_DIR)/scan_chains.txt \
+	  GATESIM_DIR=$(BUILD)/gatesim_eco2
+
+reset-sim-eco2:
+	@$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(ECO2_DIR)/6_final.v GATESIM_DIR=$(BUILD)/gatesim_eco2
+
+own-checks-eco2:
+	@$(MAKE) --no-print-directory own-checks CHECK_DB=$(ECO2_DIR)/6_final.odb CHECK_DIR=$(BUILD)/checks_eco2 \
+	  OWN_CHECK_REVISION=ptu_eco2
+
+check-chains-eco2:
+	CHECK_DB=$(ECO2_DIR)/6_final.odb $(OPENROAD) -log $(ECO2_DIR)/check_chains.log scripts/check_chains.tcl

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views_work
@@ -10,12 +10,13 @@ VIEWS_ONLY ?= 0
 # side by side.
 VIEWS_THREADS ?= 2
 
-.PHONY: views views-ptu views-ptu_eco
+.PHONY: views views-ptu views-ptu_eco views-ptu_eco2
 
-views: views-ptu views-ptu_eco
+views: views-ptu views-ptu_eco views-ptu_eco2
 
 $(eval $(call content_stamp,views_ptu_layout,$(addprefix $(PNR_DIR)/6_final.,odb spef gds v)))
 $(eval $(call content_stamp,views_ptu_eco_layout,$(addprefix $(ECO_DIR)/6_final.,odb spef gds v)))
+$(eval $(call content_stamp,views_ptu_eco2_layout,$(addprefix $(ECO2_DIR)/6_final.,odb spef gds v)))
 $(eval $(call content_stamp,views_timing,flow/setup.tcl flow/views.tcl))
 $(eval $(call content_stamp,views_sdc,flow/views_sdc.tcl $(wildcard constraints/*.sdc)))
 $(eval $(call content_stamp,views_abstract,flow/views_abstract.tcl))
@@ -30,6 +31,7 @@ $(eval $(call content_stamp,views_check,flow/views_check.tcl))
 ifneq ($(VIEWS_ONLY),1)
 $(BUILD)/stamps/views_ptu_layout.sha: | $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds
 $(BUILD)/stamps/views_ptu_eco_layout.sha: | $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+$(BUILD)/stamps/views_ptu_eco2_layout.sha: | $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.gds
 endif
 
 # Write the views of one revision
@@ -91,3 +93,6 @@ endef
 
 $(eval $(call views_revision,ptu,$(PNR_DIR),ptu))
 $(eval $(call views_revision,ptu_eco,$(ECO_DIR),ptu_eco))
+
+# The third stepping keeps the second stepping's SDCs.
+$(eval $(call views_revision,ptu_eco2,$(ECO2_DIR),ptu_eco))

@@ -50,8 +50,8 @@ switch $parasitics {
 set ::env(PNR_DIR) [file join $check_dir $session]
 set ::env(PNR_SDC) [file join $project_dir constraints ptu_$mode.sdc]
 set revision [expr {[info exists ::env(OWN_CHECK_REVISION)] ? $::env(OWN_CHECK_REVISION) : "ptu"}]
-if {$revision ni {ptu ptu_eco}} {
-  puts "FAIL: OWN_CHECK_REVISION is $revision, not ptu or ptu_eco"
+if {$revision ni {ptu ptu_eco ptu_eco2}} {
+  puts "FAIL: OWN_CHECK_REVISION is $revision, not ptu, ptu_eco or ptu_eco2"
   exit 1
 }
 puts "own checks $session: revision $revision"
@@ -81,8 +81,9 @@ if {$mode eq "shift"} {
 
 # Add the second stepping's limits
 # The ECO SDC sources the base SDC and adds its own lines, which follow the
-# (possibly rewritten) base SDC in a run-time copy.
-if {$revision eq "ptu_eco"} {
+# (possibly rewritten) base SDC in a run-time copy. The third stepping keeps
+# the second stepping's SDC.
+if {$revision in {ptu_eco ptu_eco2}} {
   file mkdir $::env(PNR_DIR)
   set eco_sdc [file join $project_dir constraints ptu_eco_$mode.sdc]
   set source_file [open $eco_sdc]

@@ -1,0 +1,124 @@
+# Third stepping: the ERR_FENCE functional ECO on the second stepping
+
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO2_SOURCES := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc'))
+
+.PHONY: eco2-src
+
+eco2-src: $(ECO2_SRC)/applied
+
+# Apply the patches to a copy of the released sources
+# rtl/, tb/, model/ and tests/ stay as released. The copy is made afresh
+# whenever a source or a patch changes, and a patch that does not apply
+# exactly stops the build.
+$(eval $(call content_stamp,eco2_src,$(ECO2_SOURCES) $(ECO2_PATCHES)))
+
+$(ECO2_SRC)/applied: $(BUILD)/stamps/eco2_src.sha
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r rtl tb model tests $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "eco2: applying $$patch"; \
+	  patch --quiet --forward --no-backup-if-mismatch -p1 -d $(ECO2_SRC) < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	@find $(ECO2_SRC) -name '*.rej' | grep -q . && { echo "FAIL: rejected hunks in $(ECO2_SRC)"; exit 1; } || true
+	@touch $@
+
+# Synthesize the patched RTL
+# The netlist is the reference of the equivalence check. The layout takes
+# its new cells from the edit list in flow/eco2_edit.tcl, not from here.
+SYNTH_ECO2_DIR := $(BUILD)/synth_eco2
+SYNTH_ECO2_RTL = $(ECO2_SRC)/rtl/ptu_pkg.sv $(filter-out %/ptu_pkg.sv,$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)))
+
+.PHONY: synth-eco2
+synth-eco2: $(SYNTH_ECO2_DIR)/ptu.v
+
+$(eval $(call content_stamp,synth_eco2,$(ECO2_SOURCES) $(ECO2_PATCHES) flow/synth.tcl flow/ptu_clock_gate_map.v))
+
+$(SYNTH_ECO2_DIR)/ptu.v: $(ECO2_SRC)/applied $(BUILD)/stamps/synth_eco2.sha
+	@mkdir -p $(@D)
+	@echo "synth-eco2: yosys, log in $(SYNTH_ECO2_DIR)/synth.log"
+	@TMPDIR=/tmp SYNTH_DIR=$(SYNTH_ECO2_DIR) EPOCHS=$(EPOCHS) RTL_FILES="$(SYNTH_ECO2_RTL)" \
+	  yosys -q -l $(SYNTH_ECO2_DIR)/synth.log -c flow/synth.tcl || { rm -f $@; exit 1; }
+	@cat $(SYNTH_ECO2_DIR)/reports/cells.txt
+
+# Edit the second stepping's final database
+# The edit list in flow/eco2_edit.tcl adds the register's cells, stitches
+# its flops into the chains and writes the chain list beside the database.
+# Route, routed repair, fill and GDS follow the second stepping's scripts.
+ECO2_DIR ?= $(BUILD)/pnr_eco2
+ECO2_EDIT_DIR ?= $(ECO2_DIR)/edit
+ECO2_SDC := constraints/ptu_eco_func.sdc
+
+$(eval $(call content_stamp,eco2_edit,flow/setup.tcl flow/eco2_edit.tcl flow/eco_common.tcl flow/eco_share.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+$(eval $(call content_stamp,eco2_route,flow/setup.tcl flow/eco_rev_route.tcl flow/eco_common.tcl))
+$(eval $(call content_stamp,eco2_extract,flow/setup.tcl flow/route_extract.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+$(eval $(call content_stamp,eco2_post,flow/setup.tcl flow/eco_rev_post.tcl flow/eco_common.tcl flow/hold_fix.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+$(eval $(call content_stamp,eco2_final,flow/setup.tcl flow/final.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+
+.PHONY: eco2
+eco2: $(ECO2_DIR)/6_final.gds
+
+$(ECO2_EDIT_DIR)/7_eco_edit.odb: $(ECO_DIR)/6_final.odb $(BUILD)/stamps/eco2_edit.sha
+	@mkdir -p $(@D)
+	PNR_DIR=$(ECO2_EDIT_DIR) PNR_SDC=$(ECO2_SDC) ECO_BASE_DIR=$(ECO_DIR) \
+	  ECO2_CHAINS_IN=$(PNR_DIR)/scan_chains.txt ECO2_CHAINS_OUT=$(ECO2_EDIT_DIR)/scan_chains.txt \
+	  $(OPENROAD) -log $(ECO2_EDIT_DIR)/7_eco_edit.log flow/eco2_edit.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_EDIT_DIR)/scan_chains.txt: $(ECO2_EDIT_DIR)/7_eco_edit.odb
+
+$(ECO2_EDIT_DIR)/7_eco.odb: $(ECO2_EDIT_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
+	PNR_DIR=$(ECO2_EDIT_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_EDIT_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
+
+# Repair what the route left, on its extraction
+$(ECO2_DIR)/7_route.odb: $(ECO2_EDIT_DIR)/7_eco.odb
+	cp $< $@
+
+$(ECO2_DIR)/7_route.spef: $(ECO2_DIR)/7_route.odb $(BUILD)/stamps/eco2_extract.sha
+	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_DIR)/7_eco_edit.odb: $(ECO2_DIR)/7_route.odb $(ECO2_DIR)/7_route.spef $(BUILD)/stamps/eco2_post.sha
+	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_DIR)/7_eco_edit.log flow/eco_rev_post.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_DIR)/7_eco.odb: $(ECO2_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
+	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
+
+# Fill and write the views
+$(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/7_eco.odb $(BUILD)/stamps/eco2_final.sha
+	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_DIR)/6_final.log flow/final.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x21,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --reference-dir $(ECO2_DIR)
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ptu -rd in_def=$(ECO2_DIR)/6_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO2_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO2_DIR)/6_gds.log 2>&1 || { rm -f $@; cat $(ECO2_DIR)/6_gds.log; exit 1; }
+
+# Count the touched instances against the second stepping
+.PHONY: eco2-count
+eco2-count: $(ECO2_DIR)/6_final.odb
+	ECO_COUNT_BASE=$(ECO_DIR)/6_final.odb ECO_COUNT_DB=$(ECO2_DIR)/6_final.odb \
+	  $(OPENROAD) -log $(ECO2_DIR)/eco_count.log scripts/eco_count.tcl
+
+# Draw the cells that the third stepping touched
+.PHONY: picture-eco2
+picture-eco2: runs/ptu_eco2_touched.png
+runs/ptu_eco2_touched.png: $(ECO2_DIR)/6_final.odb $(ECO_DIR)/6_final.odb flow/picture_data.tcl flow/picture_map.py flow/eco_common.tcl flow/eco_share.tcl
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_BASE_DB=$(ECO_DIR)/6_final.odb PICTURE_KIND=touched PICTURE_DATA=$(PICTURE_DIR)/ptu_eco2_touched.txt \
+	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_eco2_touched.log flow/picture_data.tcl
+	klayout -zz -r flow/picture_map.py -rd kind=touched -rd data_file=$(PICTURE_DIR)/ptu_eco2_touched.txt \
+	  -rd title="ptu_eco2, third stepping, against the second stepping" -rd image_file=$@
