@@ -40,6 +40,12 @@ The die is 224.100 x 140.940 um with the core at 221.940 x 138.780 um inside
 a 1.08 um margin. The outline is frozen with the RTL (PTU specification,
 Floorplan).
 
+Route no top-level wire over the block. Signals of the chip use M1 to M7,
+and the block uses all of M1 to M7 over its whole outline, while M8 and M9
+carry only power, which over the block is the block's own grid. The
+abstract therefore blocks every layer over the outline, and the top level
+joins the block's M9 straps with its grid (see Power).
+
 Clocks and resets
 -----------------
 
@@ -79,7 +85,13 @@ Timing budgets
 
 Budgets count from the mean clock arrival at the block's registers. The
 client paths cross the GPC array on repeaters alone, with no flip-flops, to
-hold the shootdown latency. Every output is driven from a flip-flop at the
+hold the shootdown latency.
+
+``axi_awaddr[4:0]`` are driven by tie-low cells, because every write is a
+full 32-byte beat at an aligned address, so they have no timing arc in the
+models and never switch. Connect them to the fabric as constant zero, and
+give them ``set_case_analysis 0`` at the top (or leave them untimed), since
+a timer that finds no arc reports them as unconstrained outputs. Every output is driven from a flip-flop at the
 pin. The ready inputs of the links on which the block sends (``cpl_ready``,
 ``axi_awready``, ``axi_wready``) drive output-register load enables
 directly and need their full budget inside the block.
@@ -93,6 +105,12 @@ reset synchronizers, so in test mode the reset ports act directly. Shift runs
 at 100 MHz on both clocks. Chains are stitched in the layout, so the RTL
 drives ``scan_out`` low, and a netlist simulation at the top level must take
 the final netlist.
+
+The chains carry 1,064 or 1,065 flops of ``clk_core`` (chains 0 to 14) and
+74 of ``clk_apb`` (chain 15) in the first and second steppings. The third
+stepping's 29 new core flops join chain 6, which then carries 1,094, and its
+new APB flop joins chain 15, which carries 75, so a full shift takes 1,094
+cycles instead of 1,065.
 
 Power
 -----
@@ -117,10 +135,15 @@ back, hold the client in reset, enable it, then release it.
 Hand-off views
 --------------
 
-The block is delivered in two revisions of the same cell, ``ptu``. The
+The block is delivered in three revisions of the same cell, ``ptu``. The
 second stepping is made by an ECO on the first stepping's routed database
-and keeps its flops, macros, clock tree, ports and outline, so every section
-above holds for both.
+and keeps its flops, macros, clock tree, ports and outline. The third
+stepping is a functional ECO on the second stepping's routed database that
+adds the ``ERR_FENCE`` register (PTU interface, APB registers) and its 30
+scan flops on existing clock leaves, with the second stepping's limits and
+constraints. Every section above holds for all three. For software, the
+third stepping differs only in that 0x01C is ``ERR_FENCE`` instead of an
+unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -140,10 +163,17 @@ above holds for both.
      - 10 ps
      - 90 ps
      - ``ptu_eco_func.sdc``, ``ptu_eco_shift.sdc``
+   * - ``ptu_eco2``
+     - third, with ``ERR_FENCE``
+     - 10 ps
+     - 90 ps
+     - ``ptu_eco_func.sdc``, ``ptu_eco_shift.sdc``
 
-``make views`` writes the views of both revisions into ``build/views/ptu/``
-and ``build/views/ptu_eco/``. Each file name begins with the revision's
-name.
+``make views`` writes the views of the three revisions into
+``build/views/ptu/``, ``build/views/ptu_eco/`` and ``build/views/ptu_eco2/``.
+Each file name begins with the revision's name, so the third stepping's
+files are ``ptu_eco2.gds``, ``ptu_eco2_ss.lib`` and so on, with the same
+content as the table gives for the other two.
 
 .. list-table::
    :header-rows: 1

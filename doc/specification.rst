@@ -410,8 +410,8 @@ Steppings
 
 The block ships in three steppings of one cell, each built from the same
 checkout. Each later stepping is an ECO on the routed database of the one
-before it, and keeps its macros, ports, pins, outline, clock tree and the
-placement of every existing cell.
+before it, and keeps its macros, ports, pins, outline, clock tree buffers
+and gates, and the placement of every existing cell.
 
 .. list-table::
    :header-rows: 1
@@ -454,4 +454,6 @@ for the 90 ps transition limit but no pipeline stage. The clear crosses the
 other way on one net. The held copy of ``apb_pwdata[31]`` is a ``clk_apb``
 flop beside the other held write data. The new flops are scan flops on
 existing clock leaves, so they add sinks but no buffer to the clock tree,
-and they are stitched into the nearest chain of their clock.
+and they are stitched into the nearest chain of their clock. In the third
+stepping chain 6 carries 1,094 flops (29 more) and chain 15 carries 75 (one
+more), and every other chain is as in the first stepping.

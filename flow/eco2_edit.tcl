@@ -450,5 +450,76 @@ set nets [eco_touched_nets $changes]
 set destroyed [eco_global_route $nets $report_dir/eco_grt_congestion.rpt]
 puts "eco2 route: $destroyed of [llength $nets] touched nets unrouted"
 
+# Give the new port net guides
+# The incremental global route leaves a net without guides when its pins
+# share or neighbour a global-routing cell, and the detailed route stage
+# adds guides to such nets only when they reach no port. The new input
+# buffer of apb_pwdata[31] stands beside its pin, so its port net gets
+# guides here: M1 over the buffer's cell, and M2 up to the pin's layer over
+# the cells of both pins.
+proc cell_box {grid_x grid_y die x y} {
+  set box {}
+  foreach grid [list $grid_x $grid_y] coord [list $x $y] limit [list [$die xMax] [$die yMax]] {
+    set low [lindex $grid 0]
+    set high $limit
+    foreach line $grid {
+      if {$line <= $coord} {
+        set low $line
+      } else {
+        set high $line
+        break
+      }
+    }
+    lappend box $low $high
+  }
+  return [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0 || [llength [$net getGuides]] > 0 || [$net getWire] ne "NULL"
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  set boxes {}
+  set top_layer 2
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        lappend boxes [cell_box $grid_x $grid_y $die $x $y]
+        set top_layer [expr {max($top_layer, [[$shape getTechLayer] getRoutingLevel])}]
+      }
+    }
+  }
+  set cell_boxes {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set box [cell_box $grid_x $grid_y $die $x $y]
+    lappend boxes $box
+    lappend cell_boxes $box
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set layer [$tech findRoutingLayer 1]
+  foreach box $cell_boxes {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+  }
+  for {set level 2} {$level <= $top_layer} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+  }
+  puts "eco2 route: guides on M1 to [[$tech findRoutingLayer $top_layer] getName] added to port net [$net getName]"
+}
+
 write_db $pnr_dir/7_eco_edit.odb
 puts "wrote $pnr_dir/7_eco_edit.odb"

@@ -1,8 +1,8 @@
 # Continuous integration
 
-.PHONY: ci ci-function ci-tests ci-flow ci-early ci-floorplan ci-chains
+.PHONY: ci ci-function ci-tests ci-eco2-function ci-eco2-tests ci-flow ci-early ci-floorplan ci-chains
 
-ci: ci-function ci-tests ci-flow ci-early ci-floorplan ci-chains
+ci: ci-function ci-tests ci-eco2-function ci-eco2-tests ci-flow ci-early ci-floorplan ci-chains
 
 # sign-off of the sources, the bench, its coverage and its mutants
 ci-function:
@@ -11,6 +11,13 @@ ci-function:
 # reference model tests
 ci-tests:
 	pytest-3 -q tests
+
+# the third stepping's patched sources, bench, coverage and mutants
+ci-eco2-function: eco2-src
+	signoff run signoff/ptu_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco2_function
+
+ci-eco2-tests: eco2-src
+	pytest-3 -q $(ECO2_SRC)/tests
 
 # flow through global placement
 ci-flow: gplace
