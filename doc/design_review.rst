@@ -6,7 +6,11 @@ working concrete cases through it. DR-1 to DR-11 come from the first review
 of the plan, and DR-12 to DR-15 from a second reading of the plan and the
 requirements. DR-16 to DR-19 come from a review of the floorplan change that
 replaced the port-queue fences by a band check (Placement 005), by a
-reviewer who had only the requirements, the plan and the change. Nothing was run for either review. Each finding below is a
+reviewer who had only the requirements, the plan and the change. DR-20 to
+DR-26 come from a review of the third stepping's change (``ERR_FENCE``) in
+the same way, given the requirements, the plan, the interface text, the RTL
+patch and the draft edit list, in which one SS timing session was run on
+the second stepping's database. Nothing was run for the earlier reviews. Each finding below is a
 case that fails on the plan as first written. The last column names the
 testbench run (``+test=NAME``) or flow run that shows the fix, and its
 outcome on the current design. Bench outcomes are from the signoff run of
@@ -193,6 +197,74 @@ the commit that the README names.
      - The specification's floorplan and the flow comments are rewritten,
        and the environment override is removed.
      - text; ``flow/port_bands.tcl``
+   * - DR-20
+     - The third stepping adds 30 flops on existing clock leaves, and the
+       frozen check counts each new sink as a change to the clock tree, so
+       a ``[frozen]`` table that keeps the tree with no exception fails on
+       30 changes.
+     - medium
+     - ``signoff/ptu_eco2.toml`` names the new flops under ``except`` with
+       the reason, and the specification says that the tree's buffers and
+       gates are kept while the new flops are added leaves.
+     - ``frozen`` check of the third stepping: OUTCOME_DR20
+   * - DR-21
+     - The edit list took the reset of the new VALID flop and of the held
+       write bit from the reset synchronizers' own flops. The logic's reset
+       is the synchronizer's output muxed with the reset port in test mode,
+       so with ``test_mode`` high, ``rst_core_n`` high and the synchronizer
+       still low, VALID was cleared where the RTL keeps it.
+     - medium
+     - The edit list taps the reset tree after the test-mode mux (the OA21
+       of the core and the AO21 of the APB domain), and stops if the
+       database has other gates there.
+     - ``equiv`` and ``rtl`` checks of the third stepping: OUTCOME_DR21
+   * - DR-22
+     - With only the RTL patch in eco/, the patched copy still holds the
+       released bench, whose ``errors`` run expects 0x01C to be refused, so
+       the bench fails and the new logic gets no coverage or mutant kills.
+     - medium
+     - The bench and reference-model changes are patches in eco/ too, with
+       directed cases for ``ERR_FENCE`` and the unmapped-address case
+       moved to an address that stays unmapped.
+     - ``bench``, ``coverage`` and ``mutants`` of the third stepping:
+       OUTCOME_DR22
+   * - DR-23
+     - The plan put the completion register on the west edge and the read
+       path at 200 um. The completion register stands in the middle of the
+       die (x 93 to 111 um), so the read and clear nets run 120 to 160 um.
+     - low
+     - The specification gives the measured places and lengths, and the
+       edit list places the new flops by the completion register's cells.
+     - text; ``runs/eco2_rev_001.rst``
+   * - DR-24
+     - The specification's chain lengths (1,064 or 1,065 and 74) go stale
+       once the new flops join chains 6 and 15.
+     - low
+     - The specification and the integration notes give the third
+       stepping's lengths (1,094 and 75), and the edit writes its own chain
+       list for the scan shift.
+     - ``check-chains-eco2`` and ``scan-sim-eco2``: OUTCOME_DR24
+   * - DR-25
+     - The register table calls ``ERR_FENCE`` RO, and a write to a read-only
+       register completes with ``apb_pslverr``, while the new text says a
+       write to it never does. The core reset is said to reset every
+       register, but only VALID is reset.
+     - low
+     - The interface document limits the error rule to registers marked
+       RO alone and states that the core reset clears VALID, after which
+       the fields read 0.
+     - text; ``errors`` and ``core_reset`` runs of the third stepping's
+       bench
+   * - DR-26
+     - The capture-wins rule refers to the core edge at which an access is
+       carried out, which no port shows, so a sweep of the completion's
+       cycle against a clear sees one threshold for either priority.
+     - low
+     - The interface document states that two accesses started at the same
+       point of the clocks' phases are carried out the same number of core
+       cycles later, so a read started like the clear marks the edge, and
+       the bench pairs each clear with such a read.
+     - ``config`` run of the third stepping's bench: OUTCOME_DR26
 
 One point was raised and needs no fix. The single-port fence memory takes a
 write and a read for each fence, so a stream of fences with no ranges is

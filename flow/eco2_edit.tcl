@@ -273,8 +273,9 @@ for {set index 0} {$index < 28} {incr index} {
 # Merge the register into the read data
 # The old read data of 0x01C is zero, because the address was unmapped, so
 # each field bit is ORed into the response register's D pin, and the
-# error response is masked for the access.
-set present_n [gate OR2x2_ASAP7_75t_L eco2_read_valid_n $east [list A $read_n B $valid_n]]
+# error response is masked for the access. The read select drives 28 gates,
+# which an OR2x2 did at 158 ps on the placement estimate, so it is an OR2x6.
+set present_n [gate OR2x6_ASAP7_75t_L eco2_read_valid_n $east [list A $read_n B $valid_n]]
 set present [gate NOR2x1_ASAP7_75t_L eco2_read_valid $east [list A $read_n B $valid_n]]
 proc merge_into {register term name} {
   set d_pin [[inst $register] findITerm D]

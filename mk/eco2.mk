@@ -122,3 +122,20 @@ runs/ptu_eco2_touched.png: $(ECO2_DIR)/6_final.odb $(ECO_DIR)/6_final.odb flow/p
 	  $(OPENROAD) -log $(PICTURE_DIR)/ptu_eco2_touched.log flow/picture_data.tcl
 	klayout -zz -r flow/picture_map.py -rd kind=touched -rd data_file=$(PICTURE_DIR)/ptu_eco2_touched.txt \
 	  -rd title="ptu_eco2, third stepping, against the second stepping" -rd image_file=$@
+
+# Report the clock leaves that gained sinks
+# Every leaf net with a new flop must stay within 90 ps at every pin, and
+# the new flops' clock arrival is compared with the flop whose leaf they
+# share. One session a corner, as in the own checks.
+ECO2_CLOCK_CORNERS := ss ff
+.PHONY: eco2-clock-report
+eco2-clock-report: $(foreach corner,$(ECO2_CLOCK_CORNERS),$(ECO2_DIR)/reports/clock_leaves_$(corner).txt)
+	@cat $^
+
+$(ECO2_DIR)/reports/clock_leaves_%.txt: FORCE
+	@mkdir -p $(@D) $(ECO2_DIR)/sessions/clock_$*
+	@rm -f $@
+	PNR_DIR=$(ECO2_DIR)/sessions/clock_$* PNR_SDC=$(ECO2_SDC) ECO2_REPORT_CORNER=$* \
+	  ECO2_REPORT_DB=$(ECO2_DIR)/6_final.odb ECO2_REPORT_SPEF=$(ECO2_DIR)/6_final.spef \
+	  $(OPENROAD) -log $(ECO2_DIR)/sessions/clock_$*/report.log scripts/eco2_clock_report.tcl
+	grep -E '^(eco2 |FAIL)' $(ECO2_DIR)/sessions/clock_$*/report.log > $@

@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 5
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
-ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count
+ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count eco2-clock-report
 SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS) $(ECO2_STEPS)
 STEP_DIR ?= $(BUILD)/signoff_steps
 

@@ -17,7 +17,18 @@ tee -variable sdc_log [list read_sdc $sdc_file]
 require_clean "read_sdc with the tree built" $sdc_log
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Take the limit
+# ECO2_CLOCK_LIMIT_PS can tighten it, to show that the check fails, but never
+# loosen it.
 set limit 90.0
+if {[info exists ::env(ECO2_CLOCK_LIMIT_PS)] && $::env(ECO2_CLOCK_LIMIT_PS) ne ""} {
+  if {![string is double -strict $::env(ECO2_CLOCK_LIMIT_PS)] || $::env(ECO2_CLOCK_LIMIT_PS) > $limit} {
+    puts "FAIL: ECO2_CLOCK_LIMIT_PS may only tighten the limit of $limit ps"
+    exit 1
+  }
+  set limit $::env(ECO2_CLOCK_LIMIT_PS)
+}
 set failures 0
 
 # Pair each new flop with the flop whose leaf it shares
