@@ -5,22 +5,26 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/ptu_eco
 ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/ptu_eco2
 # --record renews runs/signoff.csv from this run (CI cannot record)
 SIGNOFF_FLAGS ?=
-# Three sign-off runs share the machine
-SIGNOFF_CORES ?= 5
+# Two sign-off runs share the machine
+SIGNOFF_CORES ?= 7
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
 ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count eco2-clock-report
-SIGNOFF_STEPS := $(BASE_STEPS) $(ECO_STEPS) $(ECO2_STEPS)
 STEP_DIR ?= $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-base signoff-eco signoff-eco2 signoff-run signoff-run-eco signoff-run-eco2 \
   scan-sim-eco reset-sim-eco own-checks-eco scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2
 
-# Run every step side by side, then fail if any did
+# Run the steps side by side, then fail if any did
 # Each step runs even when another fails, so that one run lists every miss.
-# Its log and exit status go to $(STEP_DIR).
+# Its log and exit status go to $(STEP_DIR). Two sign-off runs of this design
+# side by side brought the machine to 44.8 GB of its 48 (Release 002), so
+# the first two steppings run together and the third after them.
 signoff: gds $(ECO_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds synth-eco2
-	@$(MAKE) --no-print-directory run-steps STEPS="$(SIGNOFF_STEPS)" STEP_DIR=$(STEP_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(BASE_STEPS) $(ECO_STEPS)" STEP_DIR=$(STEP_DIR) || status=1; \
+	$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS)" STEP_DIR=$(STEP_DIR)_eco2 || status=1; \
+	exit $$status
 
 # Sign off one revision, with its steps' logs in a folder of its own
 signoff-base: gds
@@ -31,7 +35,7 @@ signoff-eco: $(ECO_DIR)/6_final.gds
 
 # The third stepping alone, from the second stepping's final database
 signoff-eco2: $(ECO2_DIR)/6_final.gds synth-eco2
-	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS) eco-sdc-check" STEP_DIR=$(STEP_DIR)_eco2
+	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS)" STEP_DIR=$(STEP_DIR)_eco2
 
 .PHONY: run-steps
 run-steps:
