@@ -356,7 +356,8 @@ flight. ``ERR_STATUS.WRITE`` is set at the error B response, and
 ``ERR_FENCE`` only when the epoch's completion is taken, so for a while
 ``ERR_STATUS.WRITE`` can be 1 with ``ERR_FENCE`` VALID still 0. It captures the fence ID and epoch tag (``cpl_data[27:0]``) on a
 completion transfer (``cpl_valid`` and ``cpl_ready`` high) whose write-error
-bit (``cpl_data[29]``) is set, if VALID is 0 at that edge, and sets VALID.
+bit (``cpl_data[29]``) is set, if VALID is 0 at that edge or a clear is
+carried out at it, and sets VALID.
 While VALID is 1, later error completions change nothing. The other status
 bits of the completion play no part. While VALID is 0, the whole register
 reads 0.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
 --- a/tb/ptu_tb.sv	2026-12-25 19:29:24.858358669 +0000
-+++ b/tb/ptu_tb.sv	2026-12-25 21:03:27.892136045 +0000
++++ b/tb/ptu_tb.sv	2026-12-25 23:07:06.950008913 +0000
 @@ -68,9 +68,14 @@
    logic [23:0] client_ack_hold = '0;
  
@@ -488,7 +488,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      bring_up();
      for (int i = 0; i < 8; i++) begin
        push_random_batch(30, 6);
-@@ -1288,6 +1575,74 @@
+@@ -1288,6 +1575,92 @@
      wait_idle();
    endtask
  
@@ -524,6 +524,24 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
 +        end
 +      join
 +      expect_fence(held, "read in the first APB cycle after an APB reset");
++    end
++
++    // Whether or not the abandoned write takes effect, bit 31 clear keeps the fence.
++    say("APB reset swept over an ERR_FENCE write with bit 31 clear");
++    for (int offset = 0; offset <= length; offset++) begin
++      @(posedge clk_apb);
++      fork
++        u_apb.access(1'b1, REG_ERR_FENCE, {1'b0, 31'($urandom)}, data, error, lost);
++        begin
++          repeat (offset) @(posedge clk_apb);
++          #(random_fraction() * APB_PERIOD);
++          pulse_apb_reset(APB_RESET_CYCLES);
++        end
++      join
++      if (!lost && error) begin
++        fail("ERR_FENCE write with bit 31 clear answered with apb_pslverr");
++      end
++      expect_fence(held, "read in the first APB cycle after an APB reset hit a write with bit 31 clear");
 +    end
 +
 +    say("APB reset swept over an ERR_FENCE clear");
@@ -563,7 +581,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    // refill both batch-buffer halves and reuse every fence slot
    task automatic test_reuse();
      logic [31:0] data;
-@@ -1335,8 +1690,10 @@
+@@ -1335,8 +1708,10 @@
    task automatic test_errors();
      logic [6:0] tag;
      logic [127:0] beat;
@@ -574,7 +592,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      for (int i = 0; i < 6; i++) begin
        int size;
        size = random_range(1, 30);
-@@ -1344,6 +1701,9 @@
+@@ -1344,6 +1719,9 @@
          u_axi.inject_error(ptes_pushed + (i == 1 ? 0 : i == 3 ? size - 1 : random_range(0, size - 1)));
        end
        push_batch(size);
@@ -584,7 +602,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      end
      wait_idle();
      expect_read(REG_ERR_STATUS, 32'h1, "ERR_STATUS after write errors");
-@@ -1351,6 +1711,8 @@
+@@ -1351,6 +1729,8 @@
      u_sb.clear_errors(3'b001);
      expect_read(REG_ERR_STATUS, 32'h0, "ERR_STATUS after clearing WRITE");
  
@@ -593,7 +611,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      say("errors: command errors");
  
      // PTE with the next batch's tag
-@@ -1434,11 +1796,20 @@
+@@ -1434,11 +1814,20 @@
      reg_write_expect_ok(REG_ERR_STATUS, 32'hFFFF_FFFF);
      u_sb.clear_errors(3'b111);
  
@@ -615,7 +633,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      expect_refusal(1'b1, 12'h005, 32'd0);
      expect_refusal(1'b1, 12'h102, 32'd0);
      expect_refusal(1'b1, REG_STATUS, 32'hFFFF_FFFF);
-@@ -1450,10 +1821,95 @@
+@@ -1450,10 +1839,95 @@
      expect_read(REG_CLIENT_MASK, {8'd0, ALL_CLIENTS}, "CLIENT_MASK after writing all ones");
      cfg_write_idle(REG_CTRL, 32'hFFFF_FFFF);
      expect_read(REG_CTRL, 32'd1, "CTRL after writing all ones");
@@ -711,7 +729,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    task automatic reg_write_expect_ok(logic [11:0] address, logic [31:0] value);
      logic [31:0] data;
      bit error;
-@@ -1570,11 +2026,13 @@
+@@ -1570,11 +2044,13 @@
            end
          end
          5: begin
@@ -726,6 +744,20 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
            u_cmd.push({KIND_INVALID, 126'($urandom)});
            push_batch(2);
            wait_idle();
+diff -ruN a/tb/ptu_tb_apb.sv b/tb/ptu_tb_apb.sv
+--- a/tb/ptu_tb_apb.sv	2026-12-25 19:29:24.858472723 +0000
++++ b/tb/ptu_tb_apb.sv	2026-12-25 23:07:06.950699257 +0000
+@@ -60,8 +60,10 @@
+       apb_penable <= 1'b1;
+     end
+ 
++    // Write data is undefined between accesses, so drive its inverse there.
+     apb_psel <= 1'b0;
+     apb_penable <= 1'b0;
++    apb_pwdata <= ~data;
+     last_cycles = cycles;
+   endtask
+ 
 diff -ruN a/tb/ptu_tb_pkg.sv b/tb/ptu_tb_pkg.sv
 --- a/tb/ptu_tb_pkg.sv	2026-12-25 19:29:24.858652530 +0000
 +++ b/tb/ptu_tb_pkg.sv	2026-12-25 19:36:16.543194422 +0000

@@ -72,21 +72,56 @@ $(ECO2_EDIT_DIR)/7_eco.odb: $(ECO2_EDIT_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2
 	PNR_DIR=$(ECO2_EDIT_DIR) PNR_SDC=$(ECO2_SDC) \
 	  $(OPENROAD) -log $(ECO2_EDIT_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
 
-# Repair what the route left, on its extraction
-$(ECO2_DIR)/7_route.odb: $(ECO2_EDIT_DIR)/7_eco.odb
+# Repair what the route left, on its extraction, twice
+# The second stepping's routed repair reads the route's extraction, repairs
+# slew and hold and routes what it touched. Its new buffers and their nets
+# carry no parasitics in that session, and on the third stepping the first
+# round left 66 pins over 90 ps at SS, on the two nets of 28 loads whose
+# drivers it had buffered (up to 152 ps) and on a few flop outputs. A
+# second round on the extraction of the first round's route resizes those
+# drivers.
+ECO2_ROUND1_DIR := $(ECO2_DIR)/round1
+ECO2_ROUND2_DIR := $(ECO2_DIR)/round2
+ECO2_SPLIT_DIR := $(ECO2_DIR)/split
+
+define eco2_repair_round
+$(1)/7_route.odb: $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/7_route.spef: $(1)/7_route.odb $(BUILD)/stamps/eco2_extract.sha
+	PNR_DIR=$(1) PNR_SDC=$(ECO2_SDC) \
+	  $$(OPENROAD) -log $(1)/7_route_extract.log flow/route_extract.tcl || { rm -f $$@; exit 1; }
+
+$(1)/7_eco_edit.odb: $(1)/7_route.odb $(1)/7_route.spef $(BUILD)/stamps/eco2_post.sha
+	PNR_DIR=$(1) PNR_SDC=$(ECO2_SDC) \
+	  $$(OPENROAD) -log $(1)/7_eco_edit.log flow/eco_rev_post.tcl || { rm -f $$@; exit 1; }
+
+$(1)/7_eco.odb: $(1)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
+	PNR_DIR=$(1) PNR_SDC=$(ECO2_SDC) \
+	  $$(OPENROAD) -log $(1)/7_eco.log flow/eco_rev_route.tcl || { rm -f $$@; exit 1; }
+endef
+
+$(eval $(call eco2_repair_round,$(ECO2_ROUND1_DIR),$(ECO2_EDIT_DIR)/7_eco.odb))
+$(eval $(call eco2_repair_round,$(ECO2_ROUND2_DIR),$(ECO2_ROUND1_DIR)/7_eco.odb))
+
+# Split the nets that the repair could not bring under the limit
+# The second round resized the capture select's buffer to BUFx5 and left
+# its 28 loads at up to 95 ps. flow/eco2_split.tcl gives such a net a copy
+# of its driver, on the second round's extraction, before its route.
+$(eval $(call content_stamp,eco2_split,flow/setup.tcl flow/eco2_split.tcl flow/eco_common.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+
+$(ECO2_SPLIT_DIR)/7_eco_edit.odb: $(ECO2_ROUND2_DIR)/7_eco_edit.odb $(ECO2_ROUND2_DIR)/7_route.spef $(BUILD)/stamps/eco2_split.sha
+	@mkdir -p $(@D)
+	PNR_DIR=$(ECO2_SPLIT_DIR) PNR_SDC=$(ECO2_SDC) ECO2_SPLIT_FROM=$(ECO2_ROUND2_DIR) \
+	  $(OPENROAD) -log $(ECO2_SPLIT_DIR)/7_eco_edit.log flow/eco2_split.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_SPLIT_DIR)/7_eco.odb: $(ECO2_SPLIT_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
+	PNR_DIR=$(ECO2_SPLIT_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_SPLIT_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
+
+$(ECO2_DIR)/7_eco.odb: $(ECO2_SPLIT_DIR)/7_eco.odb
 	cp $< $@
-
-$(ECO2_DIR)/7_route.spef: $(ECO2_DIR)/7_route.odb $(BUILD)/stamps/eco2_extract.sha
-	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
-	  $(OPENROAD) -log $(ECO2_DIR)/7_route_extract.log flow/route_extract.tcl || { rm -f $@; exit 1; }
-
-$(ECO2_DIR)/7_eco_edit.odb: $(ECO2_DIR)/7_route.odb $(ECO2_DIR)/7_route.spef $(BUILD)/stamps/eco2_post.sha
-	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
-	  $(OPENROAD) -log $(ECO2_DIR)/7_eco_edit.log flow/eco_rev_post.tcl || { rm -f $@; exit 1; }
-
-$(ECO2_DIR)/7_eco.odb: $(ECO2_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
-	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
-	  $(OPENROAD) -log $(ECO2_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
 
 # Fill and write the views
 $(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/7_eco.odb $(BUILD)/stamps/eco2_final.sha
