@@ -206,7 +206,7 @@ the commit that the README names.
      - ``signoff/ptu_eco2.toml`` names the new flops under ``except`` with
        the reason, and the specification says that the tree's buffers and
        gates are kept while the new flops are added leaves.
-     - ``frozen`` check of the third stepping: OUTCOME_DR20
+     - ``frozen`` check of the third stepping: passes with the 30 flops excepted (Sign-off 008 and the release run of the third stepping)
    * - DR-21
      - The edit list took the reset of the new VALID flop and of the held
        write bit from the reset synchronizers' own flops. The logic's reset
@@ -217,7 +217,7 @@ the commit that the README names.
      - The edit list taps the reset tree after the test-mode mux (the OA21
        of the core and the AO21 of the APB domain), and stops if the
        database has other gates there.
-     - ``equiv`` and ``rtl`` checks of the third stepping: OUTCOME_DR21
+     - ``equiv`` and ``rtl`` checks of the third stepping: both pass (Sign-off 008), with the edit list tapping the muxed resets
    * - DR-22
      - With only the RTL patch in eco/, the patched copy still holds the
        released bench, whose ``errors`` run expects 0x01C to be refused, so
@@ -227,7 +227,7 @@ the commit that the README names.
        directed cases for ``ERR_FENCE`` and the unmapped-address case
        moved to an address that stays unmapped.
      - ``bench``, ``coverage`` and ``mutants`` of the third stepping:
-       OUTCOME_DR22
+       pass, 12 runs, lines 99.9% and branches 98.5%, mutants 27 of 30 and 20 of 20 (the three known survivors)
    * - DR-23
      - The plan put the completion register on the west edge and the read
        path at 200 um. The completion register stands in the middle of the
@@ -243,7 +243,7 @@ the commit that the README names.
      - The specification and the integration notes give the third
        stepping's lengths (1,094 and 75), and the edit writes its own chain
        list for the scan shift.
-     - ``check-chains-eco2`` and ``scan-sim-eco2``: OUTCOME_DR24
+     - ``check-chains-eco2`` and ``scan-sim-eco2``: pass, chain lengths 1,064 to 1,065, 1,094 (chain 6) and 75 (chain 15)
    * - DR-25
      - The register table calls ``ERR_FENCE`` RO, and a write to a read-only
        register completes with ``apb_pslverr``, while the new text says a
@@ -264,7 +264,15 @@ the commit that the README names.
        point of the clocks' phases are carried out the same number of core
        cycles later, so a read started like the clear marks the edge, and
        the bench pairs each clear with such a read.
-     - ``config`` run of the third stepping's bench: OUTCOME_DR26
+     - ``config`` run of the third stepping's bench: passes; the read stops seeing the capture at the 20th core edge of the sweep, the clear keeps VALID from the same edge on, and the run fails when a clear is expected to win
+
+The review of the third stepping traced the capture against a clear at
+the clear's edge and one edge either side, the resets alone and together,
+the crossing of the held write bit, and the scan and clock connection of
+the new flops, and found the patch right in each. It put the capture
+enable's path from ``cpl_ready`` at about 100 ps of margin and the read
+path at several hundred (measured after routing: +111.7 ps and
++528.2 ps at SS), and the touched share at about 0.25%.
 
 One point was raised and needs no fix. The single-port fence memory takes a
 write and a read for each fence, so a stream of fences with no ranges is

@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
-ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count eco2-clock-report
+ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count eco2-clock-report eco-sdc-check
 STEP_DIR ?= $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-base signoff-eco signoff-eco2 signoff-run signoff-run-eco signoff-run-eco2 \
