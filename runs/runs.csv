@@ -35,3 +35,9 @@ signoff_006,signoff,0.010,0.000,0.005,,0,14180,e69cc7d,SIGNOFF PASS ptu (28 pass
 eco_rev_004,eco,0.011,0.000,0.002,,0,14186,50d85c9,ECO revision edit of 003 routed clean in four passes (423 9 3 0) in 30 min with the clock NDR off routed nets and guides for 48 local new nets; routed repair swapped one port driver to SLVT; 210 touched (0.21%)
 signoff_007,signoff,0.008,0.000,0.002,,0,14186,50d85c9,SIGNOFF PASS ptu_eco (29 passed) on ECO revision 004; hold +21.3/+12.1/+2.4 ps SS/TT/FF at 10 ps uncertainty; worst slew 86.7 ps; SLVT 10.61%; hold cells 3.67%; IR 2.88%; scan reset and own checks pass
 release_001,signoff,0.008,0.000,0.002,,0,14186,a28dba3,signoff run --release: SIGNOFF PASS ptu (29 passed) and SIGNOFF PASS ptu_eco (30 passed); record checks pass
+full_run_001,grt,,,,,,,62a300f,make signoff from a clean clone with empty HOME: synth to global route in 48 min byte-identical to Route 005's build; stopped 54 min into detailed route for memory
+release_002,signoff,0.010,0.000,0.005,,0,14180,5502373,signoff run --release: SIGNOFF PASS ptu (29 passed) and SIGNOFF PASS ptu_eco (30 passed) on release 1.0's layouts; record checks pass
+eco2_rev_001,eco,0.012,0.000,0.002,,0,14226,90aaed6,third stepping ERR_FENCE edit list 261 cells with 120 repeaters; route clean (1822 130 116 14 0) 28 min 31.5 GB; routed repair 85 touched
+signoff_008,signoff,0.014,0.000,0.002,,0,14226,54d9118,SIGNOFF FAIL ptu_eco2: electrical only; 66 pins over 90 ps at SS up to 152 ps on the two 28-load selects; own steps pass
+eco2_rev_001_split,eco,0.013,0.000,0.002,,0,14226,d5e18a8,second routed repair round and split of the capture select; route clean (24 3 2 0) 24 min; 344 touched (0.34%)
+signoff_009,signoff,0.013,0.000,0.002,,0,14226,47fd527,signoff run --release ptu_eco2: FAIL electrical only (3 pins 90.2-90.5 ps at SS on the read select); 29 other checks and every own step pass; not signed off
