@@ -57,9 +57,9 @@ reset lengths are 16 ``clk_core`` cycles and 4 ``clk_apb`` cycles.
 
 ``rst_core_n`` must also reset the command processor's link, the fabric's
 AXI port and the clients' invalidation interfaces, because a core reset
-clears every credit, window and outstanding write inside the block. Clients
-must start to grant credits and to acknowledge from the fourth core cycle
-after the release.
+clears every credit, window and outstanding write inside the block. A client's
+first credit or acknowledgment pulse may be sampled at the fourth rising edge
+of ``clk_core`` after ``rst_core_n`` rises.
 
 Timing budgets
 --------------

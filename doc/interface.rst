@@ -125,11 +125,14 @@ processed as if the bits were right, and an invalid beat is dropped. The
 batch's completion carries the command-error status bit, and
 ``ERR_STATUS.CMD`` is set.
 
-``cmd_ready`` is low while either reset is asserted on the core side, during
-the bank clear that follows a core reset (at most 80 cycles after the
-release), while ``CTRL.ENABLE`` is 0, and when the beat cannot be taken: both
-batch-buffer halves are full (PTE), the range list holds 128 words of
-earlier batches (range), or 32 epochs are in flight (fence). ``cmd_ready`` is
+``cmd_ready`` is low while ``rst_core_n`` is asserted and until its
+synchronized release, during the bank clear that follows (at most 80 cycles
+after the release), while ``CTRL.ENABLE`` is 0, and when the beat cannot be
+taken: the PTE writer holds both batch-buffer halves (PTE), the range list
+holds 128 words of earlier batches (range), or 32 epochs are in flight
+(fence). ``rst_apb_n`` does not affect it. After the core carries out a
+write that clears ``CTRL.ENABLE``, no beat is taken after the third core
+edge, so none is taken once the write completes. ``cmd_ready`` is
 registered, so a beat offered while it is low is not taken, and the intake
 holds up to three beats that arrived before ``cmd_ready`` fell. A fence can
 therefore be taken while 32 epochs are in flight and wait in the intake for a
@@ -239,8 +242,9 @@ Client protocol
 Every cycle in which ``inv_credit`` or ``ack_valid`` is high counts once, so
 pulses may follow one another in consecutive cycles.
 
-Clients are reset with ``rst_core_n`` and start to grant credits and send
-acknowledgments from the fourth core cycle after its release. The engine
+Clients are reset with ``rst_core_n``. The first credit or acknowledgment
+pulse may be sampled at the fourth rising edge of ``clk_core`` after
+``rst_core_n`` rises. The engine
 keeps at most 16 messages per client whose acknowledgments it has not yet
 counted, and at most two messages per client waiting for credits.
 
@@ -263,7 +267,8 @@ Completion link
    * - [30]
      - command error in the batch
    * - [31]
-     - partial: ``CLIENT_MASK`` was not all ones when the fence was taken
+     - partial: ``CLIENT_MASK`` was not all ones when the fence left the
+       intake
 
 Completions are returned in fence order. An epoch completes when every write
 of its batch has its B response, all of its messages have been sent and its
@@ -275,7 +280,14 @@ until ``cpl_ready``.
 
 Without contention, ``cpl_valid`` rises at most 8 cycles after the rising
 edge at which the last acknowledgment of the epoch is seen at its client
-port, given that the epoch is the oldest in flight.
+port, given that the epoch is the oldest in flight. The only contention is
+an older epoch still in flight (or its completion not yet taken). No other
+traffic, fences included, delays the completion.
+
+A fence belongs to the mask in force when it leaves the intake, for its
+recipients and its partial bit alike. A fence taken at the port but still
+held in the intake (behind a PTE beat that waits for a batch-buffer half)
+when a mask write is applied therefore belongs to the new mask.
 
 APB registers
 -------------
@@ -316,7 +328,9 @@ carried out the same number of core cycles after their start.
      - ``ERR_STATUS``
      - W1C
      - 0
-     - [0] WRITE, [1] CMD, [2] OVERFLOW, sticky.
+     - [0] WRITE, [1] CMD, [2] OVERFLOW, sticky. WRITE is set at the core
+       edge after an error B response, CMD and OVERFLOW before the batch's
+       completion is offered.
    * - 0x010
      - ``PTE_COUNT``
      - RO
@@ -326,7 +340,8 @@ carried out the same number of core cycles after their start.
      - ``INV_COUNT``
      - RO
      - 0
-     - messages broadcast, modulo 2^32.
+     - messages that the broadcaster takes, with every client disabled
+       too, modulo 2^32.
    * - 0x018
      - ``CPL_COUNT``
      - RO
@@ -352,7 +367,8 @@ First failed fence
 ~~~~~~~~~~~~~~~~~~
 
 ``ERR_FENCE`` tells software which fence failed first when several are in
-flight. ``ERR_STATUS.WRITE`` is set at the error B response, and
+flight. ``ERR_STATUS.WRITE`` is set at the core edge after the error B
+response, and
 ``ERR_FENCE`` only when the epoch's completion is taken, so for a while
 ``ERR_STATUS.WRITE`` can be 1 with ``ERR_FENCE`` VALID still 0. It captures the fence ID and epoch tag (``cpl_data[27:0]``) on a
 completion transfer (``cpl_valid`` and ``cpl_ready`` high) whose write-error
@@ -440,8 +456,15 @@ Requests that meet
      - Write-error status on that epoch only. Writes of later epochs are not
        affected.
    * - Core reset with APB access pending
-     - The core answers the access after its reset, with the reset values.
-       A pending write is applied after the reset, to the reset registers.
+     - An access that the core has not yet carried out is answered after
+       the reset, with the reset values, and a write in it is applied to
+       the reset registers. An access that the core has carried out but the
+       APB side has not yet answered either completes with its answer from
+       before the reset (a write in it then cleared by the reset) or is
+       carried out again after the reset.
+   * - An ``ERR_STATUS`` bit is set at the core edge at which its W1C clear
+       is carried out
+     - The bit stays 1.
    * - APB reset with an access pending
      - The access is abandoned, above.
    * - Write of 1 to ``ERR_FENCE`` bit 31 at the edge at which an error

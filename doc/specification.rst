@@ -120,8 +120,8 @@ one update per bank per cycle.
        the writer sustains 255/256 of the link.
    * - Outstanding writes
      - 64
-     - One write per cycle is sustained for a B-response latency of up to
-       64 cycles.
+     - One write per cycle is sustained while each B response follows the
+       transfer of its write's AW and W by at most 59 cycles.
    * - Range list
      - 128 words
      - The largest batch that is coalesced normally. A 129th range marks
