@@ -1,8 +1,8 @@
 # Continuous integration
 
-.PHONY: ci ci-function ci-tests ci-eco2-function ci-eco2-tests ci-flow ci-early ci-floorplan ci-chains
+.PHONY: ci ci-function ci-tests ci-eco2-function ci-eco2-tests ci-reset-cones ci-flow ci-early ci-floorplan ci-chains
 
-ci: ci-function ci-tests ci-eco2-function ci-eco2-tests ci-flow ci-early ci-floorplan ci-chains
+ci: ci-function ci-tests ci-eco2-function ci-eco2-tests ci-reset-cones ci-flow ci-early ci-floorplan ci-chains
 
 # sign-off of the sources, the bench, its coverage and its mutants
 ci-function:
@@ -18,6 +18,9 @@ ci-eco2-function: eco2-src
 
 ci-eco2-tests: eco2-src
 	pytest-3 -q $(ECO2_SRC)/tests
+
+# reset cones of the unreset flops, on both steppings
+ci-reset-cones: check-reset-cones check-reset-cones-released
 
 # flow through global placement
 ci-flow: gplace
