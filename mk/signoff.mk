@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 BASE_STEPS := signoff-run scan-sim reset-sim own-checks check-chains
 ECO_STEPS := signoff-run-eco scan-sim-eco reset-sim-eco own-checks-eco eco-count eco-sdc-check
-ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco2-count eco2-clock-report eco-sdc-check
+ECO2_STEPS := signoff-run-eco2 scan-sim-eco2 reset-sim-eco2 own-checks-eco2 check-chains-eco2 eco-sdc-check
 STEP_DIR ?= $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-base signoff-eco signoff-eco2 signoff-run signoff-run-eco signoff-run-eco2 \
@@ -20,7 +20,7 @@ STEP_DIR ?= $(BUILD)/signoff_steps
 # Its log and exit status go to $(STEP_DIR). Two sign-off runs of this design
 # side by side brought the machine to 44.8 GB of its 48 (Release 002), so
 # the first two steppings run together and the third after them.
-signoff: gds $(ECO_DIR)/6_final.gds $(ECO2_DIR)/6_final.gds synth-eco2
+signoff: gds $(ECO_DIR)/6_final.gds eco2
 	@status=0; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(BASE_STEPS) $(ECO_STEPS)" STEP_DIR=$(STEP_DIR) || status=1; \
 	$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS)" STEP_DIR=$(STEP_DIR)_eco2 || status=1; \
@@ -33,8 +33,7 @@ signoff-base: gds
 signoff-eco: $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO_STEPS)" STEP_DIR=$(STEP_DIR)_eco
 
-# The third stepping alone, from the second stepping's final database
-signoff-eco2: $(ECO2_DIR)/6_final.gds synth-eco2
+signoff-eco2: eco2
 	@$(MAKE) --no-print-directory run-steps STEPS="$(ECO2_STEPS)" STEP_DIR=$(STEP_DIR)_eco2
 
 .PHONY: run-steps
@@ -71,9 +70,8 @@ own-checks-eco:
 	  OWN_CHECK_REVISION=ptu_eco
 
 # Run the own checks on the third stepping
-# Its bench and chain list come from the patched sources and the edit.
 scan-sim-eco2:
-	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO2_DIR)/6_final.v SCAN_CHAINS=$(ECO2_EDIT_DIR)/scan_chains.txt \
+	@$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(ECO2_DIR)/6_final.v SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt \
 	  GATESIM_DIR=$(BUILD)/gatesim_eco2
 
 reset-sim-eco2:
