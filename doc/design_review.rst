@@ -276,5 +276,9 @@ path at several hundred (measured after routing: +111.7 ps and
 
 One point was raised and needs no fix. The single-port fence memory takes a
 write and a read for each fence, so a stream of fences with no ranges is
-limited to one fence every two cycles. No requirement sets a fence rate, and
-a fence with ranges already takes two command beats.
+limited to one fence every two cycles while the fence retirer has fence IDs
+to read. A read that a fence write holds back holds the next fence
+allocation for one cycle (third stepping; the first two steppings give the
+port to the writes for the whole stream, PTU specification, Steppings). No
+requirement sets a fence rate, and a fence with ranges already takes two
+command beats.

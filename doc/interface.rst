@@ -130,7 +130,10 @@ synchronized release, during the bank clear that follows (at most 80 cycles
 after the release), while ``CTRL.ENABLE`` is 0, and when the beat cannot be
 taken: the PTE writer holds both batch-buffer halves (PTE), the range list
 holds 128 words of earlier batches (range), or 32 epochs are in flight
-(fence). ``rst_apb_n`` does not affect it. After the core carries out a
+(fence). From the third stepping a fence also waits one cycle whenever a
+fence write has held back the read of an earlier epoch's fence ID, so fences
+are taken at most one every two cycles while such reads are due.
+``rst_apb_n`` does not affect ``cmd_ready``. After the core carries out a
 write that clears ``CTRL.ENABLE``, no beat is taken after the third core
 edge, so none is taken once the write completes. ``cmd_ready`` is
 registered, so a beat offered while it is low is not taken, and the intake

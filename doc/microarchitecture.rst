@@ -51,7 +51,9 @@ Fence allocation
 
 Consumers of ``fence_valid`` never refuse it. The intake allocates no epoch
 while ``EPOCHS`` are in flight, while ``cfg_hold`` is high, or before
-``clear_done``.
+``clear_done``. From the third stepping it also allocates none while the
+retirer raises ``fence_hold``: a fence write has taken the fence memory's
+port from a read of a fence ID, and the read goes at the next edge.
 
 Configuration change
 ~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +220,9 @@ Bank word: client ``3b`` in [15:0], ``3b+1`` in [31:16], ``3b+2`` in
 Latency budget from the last acknowledgment to ``cpl_valid``, one cycle
 each: edge register, acknowledgment queue, A0, A1, A2 (done bit written),
 completion register. The retirer reads the oldest epoch's fence ID ahead, so
-the completion register loads in the cycle after the done bit is set.
+the completion register loads in the cycle after the done bit is set. In the
+first and second steppings a burst of fence writes can hold that read back
+until the burst ends.
 
 Macros and wrappers
 -------------------

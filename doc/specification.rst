@@ -408,10 +408,11 @@ Its behaviour is unchanged, which a proof of the old and new bank shows.
 Steppings
 ---------
 
-The block ships in three steppings of one cell, each built from the same
-checkout. Each later stepping is an ECO on the routed database of the one
-before it, and keeps its macros, ports, pins, outline, clock tree buffers
-and gates, and the placement of every existing cell.
+The block ships in three steppings, each built from the same checkout. The
+second stepping is an ECO on the routed database of the first, and keeps its
+macros, ports, pins, outline, clock tree and the placement of every existing
+cell. The third changes the RTL and is laid out anew from it, with the same
+floorplan, flow and outline and the second stepping's limits.
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +432,37 @@ and gates, and the placement of every existing cell.
      - hold uncertainty 10 ps, transition 90 ps
    * - third
      - ``ptu_eco2``
-     - the ``ERR_FENCE`` register (PTU interface, APB registers), as a
-       functional ECO on the second stepping's final database
+     - the ``ERR_FENCE`` register (PTU interface, APB registers), and the
+       two mends below, laid out anew
      - as the second stepping
 
 The third stepping's RTL, bench and reference-model changes are patches in
 eco/. The released rtl/, tb/ and model/ stay as they are, and make applies
-the patches to a copy in the build folder, on which the bench, coverage,
-mutants and the synthesis for the equivalence check run.
+the patches to a copy in the build folder, from which the bench, coverage,
+mutants and the synthesis that the layout starts from run.
 
-The ``ERR_FENCE`` capture register (VALID and 28 field bits) is placed beside
-the completion register, which stands near the fence retirer in the middle
-of the die (x 93 to 111 um, y 53 to 59 um) with its ports on the west
-edge. Its capture enable comes from ``cpl_ready``, an input with a 500 ps
-budget that already drives the completion register's load enable, and
-needs four gates after the tap, where the existing paths to the completion
-register keep 35 ps or more. The read path runs from the register to the
-response register of the APB crossing on the east edge (x 215 to 220 um),
-120 to 160 um of wire, as a flop-to-flop path in one ``clk_core`` cycle
-(1,111 ps less 33 ps of setup uncertainty). It therefore needs repeaters
-for the 90 ps transition limit but no pipeline stage. The clear crosses the
-other way on one net. The held copy of ``apb_pwdata[31]`` is a ``clk_apb``
-flop beside the other held write data. The new flops are scan flops on
-existing clock leaves, so they add sinks but no buffer to the clock tree,
-and they are stitched into the nearest chain of their clock. In the third
-stepping chain 6 carries 1,094 flops (29 more) and chain 15 carries 75 (one
-more), and every other chain is as in the first stepping.
+The first and second steppings have two faults that the third mends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the first and second steppings
+     - Mend in the third stepping
+   * - While fences are allocated back to back, the fence retirer cannot
+       read the next epoch's fence ID through the fence memory's single
+       port, so the oldest epoch's completion waits for the end of the
+       burst (19 cycles after its last acknowledgment behind a burst of 26
+       fences).
+     - A read that a fence write holds back holds the next fence
+       allocation for one cycle. While fence IDs are to be read, fences
+       are allocated at most one every two cycles, otherwise back to back.
+   * - ``rst_apb_n`` asserts without a clock and was part of the load
+       enable of the APB hold registers. Asserted within the setup and hold
+       window of the edge that captures an access, it could let the core
+       carry out the previous access again, or new data at an old address.
+     - The hold registers load under a copy of the APB reset taken through
+       one more ``clk_apb`` flop, so every hold flop sees the reset at the
+       same edge.
+
+Scan in the third stepping is stitched as in the first, in 15 chains of
+1,066 or 1,067 ``clk_core`` flops and one of 76 ``clk_apb`` flops.

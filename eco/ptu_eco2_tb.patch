@@ -1,7 +1,21 @@
 diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
---- a/tb/ptu_tb.sv	2026-12-25 19:29:24.858358669 +0000
-+++ b/tb/ptu_tb.sv	2026-12-25 23:07:06.950008913 +0000
-@@ -68,9 +68,14 @@
+--- a/tb/ptu_tb.sv
++++ b/tb/ptu_tb.sv
+@@ -11,6 +11,13 @@
+   localparam int LATENCY_LIMIT = 8;
+   localparam int EPOCH_LIMIT = 32;
+ 
++  // fence bursts across the last acknowledgment
++  localparam int BURST_FENCES = 26;
++  localparam int BURST_CLIENT = 11;
++  localparam int BURST_ACK_GAP = 6;
++  localparam int BURST_OFFSET_FIRST = -4;
++  localparam int BURST_OFFSET_LAST = 10;
++
+   // clocks and resets
+   logic clk_core = 1'b0;
+   logic clk_apb = 1'b0;
+@@ -68,9 +75,14 @@
    logic [23:0] client_ack_hold = '0;
  
    int cpl_ready_pct = 100;
@@ -16,7 +30,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    string test_name;
  
    ptu dut (
-@@ -229,8 +234,15 @@
+@@ -229,8 +241,15 @@
      end
    end
  
@@ -33,7 +47,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    end
  
    // handshake outputs as a reset asserts, before any clock edge
-@@ -373,7 +385,10 @@
+@@ -373,7 +392,10 @@
    endfunction
  
    function automatic void push_fence(logic [6:0] tag);
@@ -45,7 +59,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      batch_number++;
    endfunction
  
-@@ -400,6 +415,13 @@
+@@ -400,6 +422,13 @@
      plan_count.delete();
    endfunction
  
@@ -59,7 +73,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    function automatic void push_random_batch(int max_ptes, int max_ranges);
      if (random_range(0, 1) == 0) begin
        plan_scattered(random_range(0, max_ranges));
-@@ -462,6 +484,45 @@
+@@ -462,6 +491,45 @@
      end
    endtask
  
@@ -105,7 +119,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    // CTRL and CLIENT_MASK writes, with the outcome judged by the scoreboard
    task automatic cfg_write(logic [11:0] address, logic [31:0] value, output bit accepted);
      logic [31:0] data;
-@@ -493,6 +554,7 @@
+@@ -493,6 +561,7 @@
    endtask
  
    task automatic check_registers();
@@ -113,7 +127,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      wait_idle();
      expect_read(REG_CTRL, {31'd0, u_sb.enable}, "CTRL");
      expect_read(REG_CLIENT_MASK, {8'd0, u_sb.mask}, "CLIENT_MASK");
-@@ -501,6 +563,10 @@
+@@ -501,6 +570,10 @@
      expect_read(REG_PTE_COUNT, u_sb.b_count, "PTE_COUNT");
      expect_read(REG_INV_COUNT, u_sb.messages_total(), "INV_COUNT");
      expect_read(REG_CPL_COUNT, u_sb.retired, "CPL_COUNT");
@@ -124,7 +138,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    endtask
  
    // Counters read during traffic must lie between the counts before and after the access.
-@@ -540,6 +606,8 @@
+@@ -540,6 +613,8 @@
      if (error || data[31:9] != 0 || data[7] != 0 || !data[8] || data[6:0] > EPOCH_LIMIT) begin
        fail($sformatf("STATUS reads %h during traffic", data));
      end
@@ -133,7 +147,166 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    endtask
  
    // resets
-@@ -966,6 +1034,7 @@
+@@ -648,16 +723,155 @@
+         say($sformatf("latency: %0d epochs, worst %0d cycles", i + 1, u_sb.latency_worst));
+       end
+     end
++
++    fence_burst_sweep();
++    judge_latency();
++  endtask
++
++  // report the worst latency of the run and hold it to the bound
++  task automatic judge_latency();
+     if (u_sb.latency_samples == 0) begin
+-      fail("latency: no completion was measured");
++      fail($sformatf("%s: no completion was measured", test_name));
+     end
+     $display("FIGURE ack_to_completion_cycles %0d", u_sb.latency_worst);
+     if (u_sb.latency_worst > LATENCY_LIMIT) begin
+-      fail($sformatf("latency: cpl_valid rose %0d cycles after the last acknowledgment, limit %0d",
+-                     u_sb.latency_worst, LATENCY_LIMIT));
++      fail($sformatf("%s: cpl_valid rose %0d cycles after the last acknowledgment, limit %0d",
++                     test_name, u_sb.latency_worst, LATENCY_LIMIT));
++    end
++  endtask
++
++  // wait until the late client alone still owes acknowledgments of three epochs
++  task automatic wait_held_epochs(int first, int late);
++    int start;
++    start = u_sb.cycle;
++    while (u_sb.epochs < first + 3) begin
++      @(posedge clk_core);
++      if (u_sb.cycle - start > 2000) begin
++        fail($sformatf("%s: fences of epochs %0d to %0d not taken (%s)", test_name, first, first + 2, u_sb.pending_text()));
++      end
++    end
++    for (int e = first; e < first + 3; e++) begin
++      for (int c = 0; c < CLIENTS; c++) begin
++        while (c == late ? u_sb.epoch_received[e][c] < u_sb.epoch_messages[e]
++                         : u_sb.epoch_acked[e][c] < u_sb.epoch_messages[e]) begin
++          @(posedge clk_core);
++          if (u_sb.cycle - start > 2000) begin
++            fail($sformatf("%s: epoch %0d not acknowledged by client %0d (%s)", test_name, e, c, u_sb.pending_text()));
++          end
++        end
++      end
++    end
++  endtask
++
++  // Fence-only batches offered back to back across the last acknowledgment of the oldest
++  // epoch. One client holds the acknowledgments of three one-message epochs, answers the
++  // first two early in the burst and the third once the other two have completed. The
++  // offset moves the three answers against the first fence of the burst.
++  task automatic fence_burst_sweep();
++    int first;
++    int start;
++    int ack_edge [3];
++    int window_end;
++    int taken;
++    int latency;
++    int worst;
++    int over;
++    bit offered;
++
++    say($sformatf("%s: %0d fence-only batches back to back across the last acknowledgment of the oldest epoch, offsets %0d to %0d",
++                  test_name, BURST_FENCES, BURST_OFFSET_FIRST, BURST_OFFSET_LAST));
++    worst = -1;
++    over = 0;
++    for (int offset = BURST_OFFSET_FIRST; offset <= BURST_OFFSET_LAST; offset++) begin
++      wait_idle();
++      first = u_sb.epochs;
++
++      // hold three one-range epochs at one client
++      client_ack_hold = 24'h1 << BURST_CLIENT;
++      for (int i = 0; i < 3; i++) begin
++        plan_scattered(1);
++        push_batch(0);
++      end
++      wait_held_epochs(first, BURST_CLIENT);
++
++      // queue the burst with the link paused and every client held
++      @(negedge clk_core);
++      client_ack_hold = ALL_CLIENTS;
++      u_cmd.paused = 1'b1;
++      for (int i = 0; i < BURST_FENCES; i++) begin
++        push_batch(0);
++      end
++
++      // plan the edges of the first fence and of the three acknowledgments
++      start = u_sb.cycle + 6;
++      ack_edge[0] = start + offset;
++      ack_edge[1] = ack_edge[0] + 1;
++      ack_edge[2] = ack_edge[1] + BURST_ACK_GAP;
++      window_end = ack_edge[2] + LATENCY_LIMIT;
++
++      // Drive at falling edges for the next rising edge. The client answers at the edge
++      // after its hold falls, and its pulse is seen one edge later.
++      taken = 0;
++      offered = 1'b1;
++      while ((u_sb.epoch_cpl_cycle[first + 2] < 0 || u_sb.cycle < window_end) && u_sb.cycle < window_end + 100) begin
++        u_cmd.paused = u_sb.cycle < start - 2;
++        client_ack_hold[BURST_CLIENT] = u_sb.cycle != ack_edge[0] - 2 && u_sb.cycle != ack_edge[1] - 2
++                                        && u_sb.cycle != ack_edge[2] - 2;
++        if (u_sb.cycle >= start - 1 && u_sb.cycle < window_end) begin
++          offered = offered && cmd_valid;
++          taken += int'(cmd_valid && cmd_ready);
++        end
++        @(negedge clk_core);
++      end
++      client_ack_hold = '0;
++
++      // check that the planned situation arose
++      for (int k = 0; k < 3; k++) begin
++        if (u_sb.epoch_acked_cycle[first + k][BURST_CLIENT] != ack_edge[k]) begin
++          fail($sformatf("bench: client %0d acknowledged epoch %0d at edge %0d, planned %0d", BURST_CLIENT, first + k,
++                         u_sb.epoch_acked_cycle[first + k][BURST_CLIENT], ack_edge[k]));
++        end
++      end
++      if (!offered) begin
++        fail($sformatf("bench: the fence burst was not offered at every edge from %0d to %0d", start, window_end));
++      end
++      if (u_sb.epoch_cpl_cycle[first + 2] < 0) begin
++        fail($sformatf("%s: no completion of epoch %0d within %0d cycles of its last acknowledgment (%s)",
++                       test_name, first + 2, window_end + 100 - ack_edge[2], u_sb.pending_text()));
++      end
++      if (u_sb.epoch_cpl_cycle[first] < start) begin
++        fail($sformatf("bench: epoch %0d completed at edge %0d, before the burst", first, u_sb.epoch_cpl_cycle[first]));
++      end
++      if (u_sb.epoch_cpl_cycle[first + 1] > ack_edge[2]) begin
++        fail($sformatf("bench: epoch %0d completed at edge %0d, after the last acknowledgment of epoch %0d",
++                       first + 1, u_sb.epoch_cpl_cycle[first + 1], first + 2));
++      end
++
++      // measure the oldest epoch
++      latency = u_sb.epoch_latency[first + 2];
++      say($sformatf("%s: offset %0d, burst from edge %0d, acknowledgments at %0d %0d %0d, completions at %0d %0d %0d, %0d of %0d edges took a fence, latency %0d",
++                    test_name, offset, start, ack_edge[0], ack_edge[1], ack_edge[2], u_sb.epoch_cpl_cycle[first],
++                    u_sb.epoch_cpl_cycle[first + 1], u_sb.epoch_cpl_cycle[first + 2], taken, window_end - start + 1, latency));
++      if (latency > worst) begin
++        worst = latency;
++      end
++      if (latency > LATENCY_LIMIT) begin
++        over++;
++      end
++      wait_idle();
++    end
++
++    if (over != 0) begin
++      fail($sformatf("%s: at %0d of %0d offsets cpl_valid rose up to %0d cycles after the last acknowledgment, limit %0d",
++                     test_name, over, BURST_OFFSET_LAST - BURST_OFFSET_FIRST + 1, worst, LATENCY_LIMIT));
+     end
+   endtask
+ 
++  task automatic test_fence_burst();
++    fence_burst_sweep();
++    judge_latency();
++  endtask
++
+   // batch sizes around the batch-buffer half
+   task automatic test_batch_sizes();
+     int sizes [5] = '{1, 255, 256, 257, 300};
+@@ -966,6 +1180,7 @@
      bit accepted;
      int writes;
      logic [23:0] previous;
@@ -141,7 +314,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
  
      say("config: mask write with an epoch in flight");
      set_axi(100, 100, 200, 200);
-@@ -1007,8 +1076,9 @@
+@@ -1007,8 +1222,9 @@
      end
      wait_idle();
  
@@ -152,7 +325,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      fork
        begin
          for (int i = 0; i < 90; i++) begin
-@@ -1020,20 +1090,162 @@
+@@ -1020,20 +1236,162 @@
        begin
          while (writes < 30) begin
            wait_cycles(random_range(0, 200));
@@ -317,7 +490,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    endtask
  
    // core reset alone in mid-traffic
-@@ -1043,6 +1255,7 @@
+@@ -1043,6 +1401,7 @@
      bit lost;
      int length;
      logic [23:0] shown;
@@ -325,7 +498,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
  
      for (int round = 0; round < 3; round++) begin
        set_mask(ALL_CLIENTS & ~(24'h1 << random_range(0, 23)) & ~(24'h1 << random_range(0, 23)));
-@@ -1050,27 +1263,42 @@
+@@ -1050,27 +1409,42 @@
        push_batch(3);
        set_axi(70, 80, 1, 40);
        cpl_ready_pct = 70;
@@ -374,7 +547,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
        expect_read(REG_CLIENT_MASK, {8'd0, ALL_CLIENTS}, "CLIENT_MASK after the core reset");
        expect_read(REG_ERR_STATUS, 32'd0, "ERR_STATUS after the core reset");
        expect_read(REG_PTE_COUNT, 32'd0, "PTE_COUNT after the core reset");
-@@ -1091,6 +1319,7 @@
+@@ -1091,6 +1465,7 @@
          push_random_batch(30, 6);
        end
        wait_idle();
@@ -382,7 +555,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
        check_registers();
      end
  
-@@ -1156,6 +1385,47 @@
+@@ -1156,6 +1531,47 @@
        push_batch(2);
        wait_idle();
      end
@@ -430,7 +603,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    endtask
  
    // APB write of CLIENT_MASK hit by an APB reset after the given number of APB cycles
-@@ -1196,6 +1466,7 @@
+@@ -1196,6 +1612,7 @@
      bit lost;
      int length;
      logic [23:0] masks [2];
@@ -438,7 +611,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
  
      masks[0] = ALL_CLIENTS & ~24'h20;
      masks[1] = ALL_CLIENTS & ~24'h20 & ~24'h4000;
-@@ -1203,6 +1474,10 @@
+@@ -1203,6 +1620,10 @@
  
      for (int round = 0; round < 3; round++) begin
        say($sformatf("APB reset %0d in mid-traffic", round));
@@ -449,7 +622,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
        for (int i = 0; i < 20; i++) begin
          push_random_batch(30, 6);
        end
-@@ -1220,11 +1495,19 @@
+@@ -1220,11 +1641,19 @@
            end
          end
        join
@@ -469,7 +642,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
        check_counters_live();
        wait_idle();
      end
-@@ -1258,7 +1541,10 @@
+@@ -1258,7 +1687,10 @@
      end
      check_registers();
  
@@ -480,7 +653,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      for (int i = 0; i < 20; i++) begin
        push_random_batch(30, 6);
      end
-@@ -1281,6 +1567,7 @@
+@@ -1281,6 +1713,7 @@
      if (error || lost || data != {8'd0, ALL_CLIENTS}) begin
        fail($sformatf("CLIENT_MASK after both resets gives %h", data));
      end
@@ -488,7 +661,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      bring_up();
      for (int i = 0; i < 8; i++) begin
        push_random_batch(30, 6);
-@@ -1288,6 +1575,92 @@
+@@ -1288,6 +1721,92 @@
      wait_idle();
    endtask
  
@@ -581,7 +754,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    // refill both batch-buffer halves and reuse every fence slot
    task automatic test_reuse();
      logic [31:0] data;
-@@ -1335,8 +1708,10 @@
+@@ -1335,8 +1854,10 @@
    task automatic test_errors();
      logic [6:0] tag;
      logic [127:0] beat;
@@ -592,7 +765,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      for (int i = 0; i < 6; i++) begin
        int size;
        size = random_range(1, 30);
-@@ -1344,6 +1719,9 @@
+@@ -1344,6 +1865,9 @@
          u_axi.inject_error(ptes_pushed + (i == 1 ? 0 : i == 3 ? size - 1 : random_range(0, size - 1)));
        end
        push_batch(size);
@@ -602,7 +775,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      end
      wait_idle();
      expect_read(REG_ERR_STATUS, 32'h1, "ERR_STATUS after write errors");
-@@ -1351,6 +1729,8 @@
+@@ -1351,6 +1875,8 @@
      u_sb.clear_errors(3'b001);
      expect_read(REG_ERR_STATUS, 32'h0, "ERR_STATUS after clearing WRITE");
  
@@ -611,7 +784,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      say("errors: command errors");
  
      // PTE with the next batch's tag
-@@ -1434,11 +1814,20 @@
+@@ -1434,11 +1960,20 @@
      reg_write_expect_ok(REG_ERR_STATUS, 32'hFFFF_FFFF);
      u_sb.clear_errors(3'b111);
  
@@ -633,7 +806,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
      expect_refusal(1'b1, 12'h005, 32'd0);
      expect_refusal(1'b1, 12'h102, 32'd0);
      expect_refusal(1'b1, REG_STATUS, 32'hFFFF_FFFF);
-@@ -1450,10 +1839,95 @@
+@@ -1450,10 +1985,95 @@
      expect_read(REG_CLIENT_MASK, {8'd0, ALL_CLIENTS}, "CLIENT_MASK after writing all ones");
      cfg_write_idle(REG_CTRL, 32'hFFFF_FFFF);
      expect_read(REG_CTRL, 32'd1, "CTRL after writing all ones");
@@ -729,7 +902,7 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
    task automatic reg_write_expect_ok(logic [11:0] address, logic [31:0] value);
      logic [31:0] data;
      bit error;
-@@ -1570,11 +2044,13 @@
+@@ -1570,11 +2190,13 @@
            end
          end
          5: begin
@@ -744,9 +917,17 @@ diff -ruN a/tb/ptu_tb.sv b/tb/ptu_tb.sv
            u_cmd.push({KIND_INVALID, 126'($urandom)});
            push_batch(2);
            wait_idle();
+@@ -1656,6 +2278,7 @@
+     case (test_name)
+       "workload": test_workload();
+       "latency": test_latency();
++      "fence_burst": test_fence_burst();
+       "batch_sizes": test_batch_sizes();
+       "ranges": test_ranges();
+       "readies": test_readies();
 diff -ruN a/tb/ptu_tb_apb.sv b/tb/ptu_tb_apb.sv
---- a/tb/ptu_tb_apb.sv	2026-12-25 19:29:24.858472723 +0000
-+++ b/tb/ptu_tb_apb.sv	2026-12-25 23:07:06.950699257 +0000
+--- a/tb/ptu_tb_apb.sv
++++ b/tb/ptu_tb_apb.sv
 @@ -60,8 +60,10 @@
        apb_penable <= 1'b1;
      end
@@ -759,8 +940,8 @@ diff -ruN a/tb/ptu_tb_apb.sv b/tb/ptu_tb_apb.sv
    endtask
  
 diff -ruN a/tb/ptu_tb_pkg.sv b/tb/ptu_tb_pkg.sv
---- a/tb/ptu_tb_pkg.sv	2026-12-25 19:29:24.858652530 +0000
-+++ b/tb/ptu_tb_pkg.sv	2026-12-25 19:36:16.543194422 +0000
+--- a/tb/ptu_tb_pkg.sv
++++ b/tb/ptu_tb_pkg.sv
 @@ -13,6 +13,10 @@
    localparam logic [11:0] REG_PTE_COUNT = 12'h010;
    localparam logic [11:0] REG_INV_COUNT = 12'h014;
@@ -785,9 +966,18 @@ diff -ruN a/tb/ptu_tb_pkg.sv b/tb/ptu_tb_pkg.sv
      return $sformatf("{page %h count-1 %h tag %0d eoe %0d all %0d marker %0d number %0d}",
                       word[40:0], word[64:41], word[71:65], word[72], word[73], word[74], word[79:75]);
 diff -ruN a/tb/ptu_tb_scoreboard.sv b/tb/ptu_tb_scoreboard.sv
---- a/tb/ptu_tb_scoreboard.sv	2026-12-25 19:29:24.858699027 +0000
-+++ b/tb/ptu_tb_scoreboard.sv	2026-12-25 19:36:33.690993816 +0000
-@@ -140,6 +140,16 @@
+--- a/tb/ptu_tb_scoreboard.sv
++++ b/tb/ptu_tb_scoreboard.sv
+@@ -87,6 +87,8 @@
+   int epoch_messages [MAX_EPOCHS];
+   int epoch_write_end [MAX_EPOCHS];
+   int epoch_cpl_cycle [MAX_EPOCHS];
++  int epoch_latency [MAX_EPOCHS];
++  int epoch_oldest_cycle [MAX_EPOCHS];
+   bit epoch_inv_all [MAX_EPOCHS];
+   bit epoch_cmd_error [MAX_EPOCHS];
+   bit epoch_write_error [MAX_EPOCHS];
+@@ -140,6 +142,16 @@
    int raced_new = 0;
    int raced_old = 0;
  
@@ -804,7 +994,7 @@ diff -ruN a/tb/ptu_tb_scoreboard.sv b/tb/ptu_tb_scoreboard.sv
    function automatic void clear();
      mask = ALL_CLIENTS;
      enable = 1'b0;
-@@ -178,6 +188,12 @@
+@@ -178,6 +190,12 @@
      w_held = 1'b0;
      change_open = 1'b0;
      changes = 0;
@@ -817,7 +1007,7 @@ diff -ruN a/tb/ptu_tb_scoreboard.sv b/tb/ptu_tb_scoreboard.sv
    endfunction
  
    initial begin
-@@ -262,6 +278,147 @@
+@@ -262,6 +280,147 @@
      end
    endfunction
  
@@ -965,7 +1155,39 @@ diff -ruN a/tb/ptu_tb_scoreboard.sv b/tb/ptu_tb_scoreboard.sv
    // mask choices
  
    function automatic logic [23:0] mask_of(int e);
-@@ -804,6 +961,7 @@
+@@ -485,6 +644,8 @@
+     epoch_fence[e] = fence_id;
+     epoch_write_end[e] = pte_address.size();
+     epoch_cpl_cycle[e] = -1;
++    epoch_latency[e] = -1;
++    epoch_oldest_cycle[e] = retired == e ? cycle : -1;
+     epoch_inv_all[e] = batch_overflow;
+     epoch_cmd_error[e] = batch_cmd_error;
+     epoch_write_error[e + 1] = 1'b0;
+@@ -602,6 +763,12 @@
+       return;
+     end
+     if (last >= 0) begin
++      epoch_latency[e] = cycle - last;
++    end
++
++    // Count only epochs that were the oldest in flight at their last acknowledgment, because
++    // the bound is stated for those alone. An epoch waiting behind an older one may exceed it.
++    if (last >= 0 && epoch_oldest_cycle[e] >= 0 && epoch_oldest_cycle[e] <= last) begin
+       if (cycle - last > latency_worst) begin
+         latency_worst = cycle - last;
+       end
+@@ -635,6 +802,9 @@
+       epoch_cpl_cycle[retired] = cycle;
+       retired++;
+       cpl_first_cycle = -1;
++      if (retired < epochs) begin
++        epoch_oldest_cycle[retired] = cycle;
++      end
+     end
+   endfunction
+ 
+@@ -804,6 +974,7 @@
          release_cycle = cycle;
        end
  
