@@ -60,3 +60,9 @@ eco2: eco2-stage
 eco2-stage: $(SYNTH_ECO2_DIR)/ptu.v
 	$(MAKE) --no-print-directory BUILD=$(ECO2_FLOW_BUILD) PNR_DIR=$(ECO2_DIR) \
 	  PNR_NETLIST=$(SYNTH_ECO2_DIR)/ptu.v PNR_SDC=$(ECO2_SDC) $(ECO2_STAGE)
+
+# Draw the third stepping's routed layout
+.PHONY: picture-eco2
+picture-eco2: runs/ptu_eco2_routed.png
+runs/ptu_eco2_routed.png: $(ECO2_DIR)/6_final.odb flow/picture.py
+	klayout -zz -r flow/picture.py -rd layout_file=$(ECO2_DIR)/6_final.def -rd image_file=$@
