@@ -47,19 +47,44 @@ $(SYNTH_ECO2_DIR)/ptu.v: $(ECO2_SRC)/applied $(BUILD)/stamps/synth_eco2.sha
 # The first stepping's flow, stage by stage, on the patched RTL's netlist
 # with the second stepping's SDC (10 ps of hold uncertainty, 90 ps
 # transition limit), in a build folder of its own so that its content
-# stamps are its own. The databases go to build/pnr_eco2.
+# stamps are its own. The databases go to build/pnr_eco2. Two stages of its
+# own rewrite a database of the flow in place: one fixes the APB reset
+# synchronizer ahead of global placement (flow/eco2_reset_place.tcl), the
+# other delays the client ports' hold paths after the tree
+# (flow/eco2_port_hold.tcl).
 ECO2_DIR ?= $(BUILD)/pnr_eco2
 ECO2_SDC := constraints/ptu_eco_func.sdc
 ECO2_FLOW_BUILD := $(BUILD)/eco2/flow
+ECO2_FLOW = $(MAKE) --no-print-directory BUILD=$(ECO2_FLOW_BUILD) PNR_DIR=$(ECO2_DIR) \
+  PNR_NETLIST=$(SYNTH_ECO2_DIR)/ptu.v PNR_SDC=$(ECO2_SDC)
 
 .PHONY: eco2 eco2-stage
 eco2: ECO2_STAGE = $(ECO2_DIR)/6_final.gds
 eco2: eco2-stage
 
-# make eco2-stage ECO2_STAGE=<database> stops at an earlier stage.
+# make eco2-stage ECO2_STAGE=<database> stops at a stage after the tree.
 eco2-stage: $(SYNTH_ECO2_DIR)/ptu.v
-	$(MAKE) --no-print-directory BUILD=$(ECO2_FLOW_BUILD) PNR_DIR=$(ECO2_DIR) \
-	  PNR_NETLIST=$(SYNTH_ECO2_DIR)/ptu.v PNR_SDC=$(ECO2_SDC) $(ECO2_STAGE)
+	$(ECO2_FLOW) $(ECO2_DIR)/2_scan.odb
+	$(MAKE) --no-print-directory $(ECO2_DIR)/2_reset_place.done
+	$(ECO2_FLOW) $(ECO2_DIR)/5_cts.odb
+	$(MAKE) --no-print-directory $(ECO2_DIR)/5_port_hold.done
+	$(ECO2_FLOW) $(ECO2_STAGE)
+
+# Fix the reset synchronizers
+# The stage rewrites 2_scan.odb, so global placement runs again after it.
+$(eval $(call content_stamp,eco2_reset_place,flow/eco2_reset_place.tcl))
+
+$(ECO2_DIR)/2_reset_place.done: $(ECO2_DIR)/2_scan.odb $(BUILD)/stamps/eco2_reset_place.sha
+	PNR_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/2_reset_place.log flow/eco2_reset_place.tcl || { rm -f $@; exit 1; }
+	touch $@
+
+# Delay the client ports' hold paths
+# The stage rewrites 5_cts.odb, so global routing runs again after it.
+$(eval $(call content_stamp,eco2_port_hold,flow/setup.tcl flow/eco2_port_hold.tcl $(ECO2_SDC) constraints/ptu_func.sdc))
+
+$(ECO2_DIR)/5_port_hold.done: $(ECO2_DIR)/5_cts.odb $(BUILD)/stamps/eco2_port_hold.sha
+	PNR_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/5_port_hold.log flow/eco2_port_hold.tcl || { rm -f $@; exit 1; }
+	touch $@
 
 # Draw the third stepping's routed layout
 .PHONY: picture-eco2
