@@ -107,10 +107,9 @@ drives ``scan_out`` low, and a netlist simulation at the top level must take
 the final netlist.
 
 The chains carry 1,064 or 1,065 flops of ``clk_core`` (chains 0 to 14) and
-74 of ``clk_apb`` (chain 15) in the first and second steppings. The third
-stepping's 29 new core flops join chain 6, which then carries 1,094, and its
-new APB flop joins chain 15, which carries 75, so a full shift takes 1,094
-cycles instead of 1,065.
+74 of ``clk_apb`` (chain 15) in the first and second steppings, and 1,066
+or 1,067 and 76 in the third, so a full shift takes 1,065 cycles in the
+first two and 1,067 in the third.
 
 Power
 -----
@@ -138,12 +137,14 @@ Hand-off views
 The block is delivered in three revisions of the same cell, ``ptu``. The
 second stepping is made by an ECO on the first stepping's routed database
 and keeps its flops, macros, clock tree, ports and outline. The third
-stepping is a functional ECO on the second stepping's routed database that
-adds the ``ERR_FENCE`` register (PTU interface, APB registers) and its 30
-scan flops on existing clock leaves, with the second stepping's limits and
-constraints. Every section above holds for all three. For software, the
-third stepping differs only in that 0x01C is ``ERR_FENCE`` instead of an
-unmapped address.
+stepping adds the ``ERR_FENCE`` register (PTU interface, APB registers) and
+mends two faults of the first two (PTU specification, Steppings). It is
+laid out anew with the same floorplan, pins and outline, and with the
+second stepping's limits and constraints. Every section above holds for all
+three. For software, the third stepping differs in that 0x01C is
+``ERR_FENCE`` instead of an unmapped address, in that a fence burst no
+longer delays the oldest epoch's completion, and in that an APB reset at
+the edge that captures an access no longer carries out another one.
 
 .. list-table::
    :header-rows: 1

@@ -285,7 +285,9 @@ Without contention, ``cpl_valid`` rises at most 8 cycles after the rising
 edge at which the last acknowledgment of the epoch is seen at its client
 port, given that the epoch is the oldest in flight. The only contention is
 an older epoch still in flight (or its completion not yet taken). No other
-traffic, fences included, delays the completion.
+traffic, fences included, delays the completion. In the first two
+steppings a burst of back-to-back fences does (PTU specification,
+Steppings).
 
 A fence belongs to the mask in force when it leaves the intake, for its
 recipients and its partial bit alike. A fence taken at the port but still
