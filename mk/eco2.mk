@@ -51,7 +51,8 @@ $(SYNTH_ECO2_DIR)/ptu.v: $(ECO2_SRC)/applied $(BUILD)/stamps/synth_eco2.sha
 # own rewrite a database of the flow in place: one fixes the APB reset
 # synchronizer ahead of global placement (flow/eco2_reset_place.tcl), the
 # other delays the client ports' hold paths after the tree
-# (flow/eco2_port_hold.tcl).
+# (flow/eco2_port_hold.tcl). The routed ECO's edits are routed by the
+# second stepping's route script (below).
 ECO2_DIR ?= $(BUILD)/pnr_eco2
 ECO2_SDC := constraints/ptu_eco_func.sdc
 ECO2_FLOW_BUILD := $(BUILD)/eco2/flow
@@ -68,6 +69,8 @@ eco2-stage: $(SYNTH_ECO2_DIR)/ptu.v
 	$(MAKE) --no-print-directory $(ECO2_DIR)/2_reset_place.done
 	$(ECO2_FLOW) $(ECO2_DIR)/5_cts.odb
 	$(MAKE) --no-print-directory $(ECO2_DIR)/5_port_hold.done
+	$(ECO2_FLOW) $(ECO2_DIR)/7_eco_edit.odb
+	$(MAKE) --no-print-directory $(ECO2_DIR)/7_eco.odb
 	$(ECO2_FLOW) $(ECO2_STAGE)
 
 # Fix the reset synchronizers
@@ -85,6 +88,18 @@ $(eval $(call content_stamp,eco2_port_hold,flow/setup.tcl flow/eco2_port_hold.tc
 $(ECO2_DIR)/5_port_hold.done: $(ECO2_DIR)/5_cts.odb $(BUILD)/stamps/eco2_port_hold.sha
 	PNR_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/5_port_hold.log flow/eco2_port_hold.tcl || { rm -f $@; exit 1; }
 	touch $@
+
+# Route the routed ECO's edits with the second stepping's script
+# The first stepping's ECO route (flow/eco_route.tcl) reads the tree's
+# non-default rule back on the routed clock nets, and on this layout its
+# passes stayed at 988 markers (988, 989, 988) for one added hold cell.
+# flow/eco_rev_route.tcl takes the rule off the nets that keep their wires,
+# as the second stepping does.
+$(eval $(call content_stamp,eco2_route,flow/setup.tcl flow/eco_rev_route.tcl flow/eco_common.tcl))
+
+$(ECO2_DIR)/7_eco.odb: $(ECO2_DIR)/7_eco_edit.odb $(BUILD)/stamps/eco2_route.sha
+	PNR_DIR=$(ECO2_DIR) PNR_SDC=$(ECO2_SDC) \
+	  $(OPENROAD) -log $(ECO2_DIR)/7_eco.log flow/eco_rev_route.tcl || { rm -f $@; exit 1; }
 
 # Draw the third stepping's routed layout
 .PHONY: picture-eco2
