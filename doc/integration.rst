@@ -240,11 +240,10 @@ second stepping keeps the same tree cells and sinks, but the extracted
 parasitics of its tree differ slightly after the ECO's detailed route, so
 its views (ECO revision 004) read
 each latency in the table 0.0 to 0.6 ps later (``clk_core`` at SS 365.2 to
-436.6 ps, ``clk_apb`` at SS 161.3 to 173.1 ps). The third stepping's views
-(ECO2 revision 001), whose clock leaves carry the 30 new flops, read up to
-2.8 ps later than the second's (``clk_core`` at SS 365.3 to 439.4 ps,
-``clk_apb`` at SS 163.8 to 175.9 ps). Take each revision's figures from its
-own ``reports/clock_latency_*.txt``.
+436.6 ps, ``clk_apb`` at SS 161.3 to 173.1 ps). The third stepping has a tree of its own, and its views (ECO2 layout 001)
+read ``clk_core`` at SS 351.3 to 458.0 ps and ``clk_apb`` at SS 179.8 to
+193.2 ps. Take each revision's figures from its own
+``reports/clock_latency_*.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,8 @@ eco2_rev_001,eco,0.012,0.000,0.002,,0,14226,90aaed6,third stepping ERR_FENCE edi
 signoff_008,signoff,0.014,0.000,0.002,,0,14226,54d9118,SIGNOFF FAIL ptu_eco2: electrical only; 66 pins over 90 ps at SS up to 152 ps on the two 28-load selects; own steps pass
 eco2_rev_001_split,eco,0.013,0.000,0.002,,0,14226,d5e18a8,second routed repair round and split of the capture select; route clean (24 3 2 0) 24 min; 344 touched (0.34%)
 signoff_009,signoff,0.013,0.000,0.002,,0,14226,47fd527,signoff run --release ptu_eco2: FAIL electrical only (3 pins 90.2-90.5 ps at SS on the read select); 29 other checks and every own step pass; not signed off
+eco2_layout_001_first,grt,-0.022,-0.062,-0.021,0,,,ff2a9cb,third stepping laid out from the patched RTL; APB reset sync on the west edge (158.6 ps clock slew); 11 hold endpoints held back by setup; stopped before detailed route
+eco2_layout_001,grt,-0.009,-0.015,0.007,0,,,30bbe82,APB reset synchronizer fixed beside the APB registers; port-side hold stage added nothing; no slew violator
+eco2_layout_001_route,route,-0.010,-0.010,0.001,,0,,30bbe82,detailed route 25604 3504 2514 119 14 0 in 66.5 min 34.7 GB; routed ECO 85 swaps 1 hold cell (setup +11.6 ps)
+eco2_layout_001_eco,eco,0.012,0.000,0.004,,0,15050,8efaff0,first stepping's ECO route stuck at 988 markers and stopped; second stepping's route script clean (2 0) in 17.5 min
+signoff_010,signoff,0.012,0.000,0.004,,0,15050,8efaff0,SIGNOFF PASS ptu_eco2 (28 passed) with --record; own steps pass; fence burst 6 cycles; reset-cone check passes

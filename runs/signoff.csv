@@ -52,18 +52,17 @@ ptu_eco2,bench_batch257_pte_writes_per_cycle,0.997
 ptu_eco2,bench_batch300_pte_writes_per_cycle,0.997
 ptu_eco2,bench_invalidations_per_cycle,0.991
 ptu_eco2,bench_pte_writes_per_cycle,0.999
-ptu_eco2,cell_area_um2,14225.5
+ptu_eco2,cell_area_um2,15049.7
 ptu_eco2,core_area_um2,30800.8
 ptu_eco2,die_area_um2,31584.7
 ptu_eco2,die_aspect,1.59004
-ptu_eco2,excepted_endpoints,527
+ptu_eco2,excepted_endpoints,525
 ptu_eco2,exceptions,17
-ptu_eco2,hold_slack_ns,0.001695
+ptu_eco2,hold_slack_ns,0.00433
 ptu_eco2,max_delays_ns,11.111
 ptu_eco2,period_ns,1.111
-ptu_eco2,power_mw,97.0954
-ptu_eco2,setup_slack_ns,0.014179
+ptu_eco2,power_mw,97.8801
+ptu_eco2,setup_slack_ns,0.011585
 ptu_eco2,synth_cells,79143
-ptu_eco2,timed_endpoints,71103
-ptu_eco2,touched_share,0.0033706
-ptu_eco2,wire_length_um,539175
+ptu_eco2,timed_endpoints,71110
+ptu_eco2,wire_length_um,571818
