@@ -46,3 +46,4 @@ eco2_layout_001,grt,-0.009,-0.015,0.007,0,,,30bbe82,APB reset synchronizer fixed
 eco2_layout_001_route,route,-0.010,-0.010,0.001,,0,,30bbe82,detailed route 25604 3504 2514 119 14 0 in 66.5 min 34.7 GB; routed ECO 85 swaps 1 hold cell (setup +11.6 ps)
 eco2_layout_001_eco,eco,0.012,0.000,0.004,,0,15050,8efaff0,first stepping's ECO route stuck at 988 markers and stopped; second stepping's route script clean (2 0) in 17.5 min
 signoff_010,signoff,0.012,0.000,0.004,,0,15050,8efaff0,SIGNOFF PASS ptu_eco2 (28 passed) with --record; own steps pass; fence burst 6 cycles; reset-cone check passes
+release_003,signoff,0.012,0.000,0.004,,0,15050,c8d8d10,signoff run --release ptu_eco2: SIGNOFF PASS (29 passed) with the record compared; release 1.1
