@@ -12,7 +12,6 @@ Every figure lies within the record's 2% of Sign-off 010's, which the run
 compares, among them setup +11.6 ps and hold +4.3 ps, the bench's 0.999
 PTE writes and 0.991 invalidations per cycle and 6 cycles from the last
 acknowledgment to the completion. The first two steppings were not run
-again: their layouts, RTL, stage scripts and rules, constraints and sign-off
-configurations
-are those of Release 002 (commit 5502373), which passed on both. Release
+again: their layouts, RTL, stage scripts and rules, constraints and
+sign-off configurations are those of Release 002 (commit 5502373), which passed on both. Release
 1.1 is the three revisions together.
